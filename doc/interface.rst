@@ -162,7 +162,8 @@ Multicast throughput: with lists of 1 to 16 copies per partition, nodes
 spread across the four banks, one descriptor offered each cycle and no
 egress back-pressure, each partition sends at least 0.9 copies per cycle on
 average. Longer lists run at a lower rate, set by the reorder ring, which
-holds 64 copies per partition.
+holds max(64, 4 x WALK_CONTEXTS) copies per partition (64 with the planned 16
+walk contexts).
 
 Hop latency: a walk with no competing walk sends its copies 4 cycles apart.
 
@@ -225,6 +226,8 @@ operation  name        effect in partition TBL_CMD[2:0]
 =========  ==========  ===============================================================
 
 The node write stores the word as given: software computes the parity bit.
+Table contents are not defined after power-up, so software writes every group
+word of every partition before the first multicast descriptor.
 For group operations TBL_ADDR[9] is ignored.
 
 A descriptor's walk has ended once its last copy has left the partition, or
@@ -281,8 +284,9 @@ A reset of the core alone (``core_rst_n`` low, ``hresetn`` high):
 A reset of hclk alone (``hresetn`` low, ``core_rst_n`` high):
 
 - clears the slave and the hclk registers, and ends any access in progress
-  without a response. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY during
-  the reset.
+  without a response. The AHB master is reset with ``hresetn``, and a
+  transfer presented while ``hresetn`` is low is ignored. ``ahb_hreadyout``
+  is 1 and ``ahb_hresp`` is OKAY during the reset.
 - does not disturb traffic, the core registers or the table.
 - An operation that the core had started when it saw the request fall is
   still completed, but not acknowledged. A TBL_CMD write cut short by the
@@ -295,8 +299,8 @@ A reset of hclk alone (``hresetn`` low, ``core_rst_n`` high):
 Partition ports (mcr_part)
 --------------------------
 
-All are on core_clk. Every input and output is registered inside the
-partition, and the top registers them on its side too.
+All are on core_clk. Every input but ``core_rst_n``, and every output, is
+registered inside the partition, and the top registers them on its side too.
 
 =============  =====  =====  =========================================================
 port           dir    width  function
