@@ -321,14 +321,14 @@ prog_addr      in     10     node number, or group word address in [8:0]
 prog_wdata     in     64     word to write
 prog_done      out    1      pulse: the operation has ended
 prog_rdata     out    64     word read, valid with prog_done of a read
-err_parity     out    1      pulse: a node with bad parity was read
+err_parity     out    1      pulse: a walk read a node with bad parity (one pulse per node)
 scan_en        in     1      scan shift enable
 scan_in        in     2      scan chain inputs
 scan_out       out    2      scan chain outputs
 =============  =====  =====  =========================================================
 
 Credits: the partition announces its 16 intake entries after ``core_rst_n``
-with 16 ``desc_credit`` pulses, and the top announces the 8 entries of the
+with 16 ``desc_credit`` pulses, starting within 4 cycles, and the top announces the 8 entries of the
 partition's copy buffer with 8 ``copy_credit`` pulses. Each side then returns
 one pulse per freed entry. ``copy_valid`` is asserted only while the
 partition holds a copy credit.
@@ -336,4 +336,6 @@ partition holds a copy credit.
 ``prog_valid`` is given only while no operation is in progress, that is
 after the ``prog_done`` of the previous one. Unknown operation codes (5 to 7)
 are never sent. A descriptor with a count of 0 in this partition frees its
-intake entry and sends nothing.
+intake entry, in queue order, and sends nothing. Bad nodes read in the same
+cycle by different banks give pulses in consecutive cycles. A node read by
+table operation 2 returns the word as stored and gives no pulse.
