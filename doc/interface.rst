@@ -121,7 +121,9 @@ within 4 cycles, and afterwards one pulse for each entry that it frees. The
 sender holds a count of credits, starting at 0 with the reset. It may assert
 ``ing_valid`` only while it holds a credit, and each ``ing_valid`` cycle uses
 one. A descriptor sent without a credit is outside this specification.
-During ``core_rst_n`` the block ignores ``ing_valid`` and returns no credit.
+From the first rising edge at which ``core_rst_n`` is seen low until the
+reset ends, ``ing_credit`` and ``egr_valid`` are 0 and ``ing_valid`` is
+ignored.
 
 Descriptors leave the intake queue in arrival order. A multicast descriptor
 leaves when each of the eight partitions can take it; a unicast descriptor
@@ -158,6 +160,12 @@ the link never idles while it holds a credit and a copy waits. While both
 sources wait without pause, the link therefore sends the two streams in the
 ratio (UNICAST + 1) to (MULTICAST + 1), counted over whole turns.
 
+A turn ends, whether or not the link holds a credit, in any cycle in which its
+own source is empty and the other waits. After ``core_rst_n`` the first turn
+is a unicast turn. A weight written during a turn applies to its remaining
+grants: a turn that has already granted at least the new number ends with its
+next grant.
+
 Multicast throughput: with lists of 1 to 16 copies per partition, nodes
 spread across the four banks, one descriptor offered each cycle and no
 egress back-pressure, each partition sends at least 0.9 copies per cycle on
@@ -180,8 +188,9 @@ ports of the block, since every access is answered alike.
 
 Registers marked hclk answer with no wait state. Registers marked core live in
 the core_clk domain: the slave passes the access to the core by a request and
-acknowledge handshake and inserts wait states until it completes, about 12
-hclk cycles.
+acknowledge handshake and inserts wait states until it completes, 5 to 12
+hclk cycles, more when the previous core access is still finishing its
+handshake.
 
 Register map
 
@@ -286,7 +295,8 @@ A reset of hclk alone (``hresetn`` low, ``core_rst_n`` high):
 - clears the slave and the hclk registers, and ends any access in progress
   without a response. The AHB master is reset with ``hresetn``, and a
   transfer presented while ``hresetn`` is low is ignored. ``ahb_hreadyout``
-  is 1 and ``ahb_hresp`` is OKAY during the reset.
+  is 1 and ``ahb_hresp`` is OKAY in every cycle in which ``hresetn`` is low,
+  without waiting for a clock edge.
 - does not disturb traffic, the core registers or the table.
 - An operation that the core had started when it saw the request fall is
   still completed, but not acknowledged. A TBL_CMD write cut short by the
@@ -330,7 +340,8 @@ scan_out       out    2      scan chain outputs
 Credits: the partition announces its 16 intake entries after ``core_rst_n``
 with 16 ``desc_credit`` pulses, starting within 4 cycles, and the top announces the 8 entries of the
 partition's copy buffer with 8 ``copy_credit`` pulses. Each side then returns
-one pulse per freed entry. ``copy_valid`` is asserted only while the
+one pulse per freed entry. The top sends its first ``copy_credit`` at least 4
+cycles after it releases the partition's ``core_rst_n``. ``copy_valid`` is asserted only while the
 partition holds a copy credit.
 
 ``prog_valid`` is given only while no operation is in progress, that is
