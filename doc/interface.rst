@@ -103,8 +103,8 @@ ahb_hrdata         out    32     hclk      read data
 ahb_hreadyout      out    1      hclk      transfer complete
 ahb_hresp          out    1      hclk      0 OKAY, 1 ERROR
 scan_en            in     1                scan shift enable
-scan_in            in     19     per chain scan chain inputs
-scan_out           out    19     per chain scan chain outputs
+scan_in            in     19     see text  scan chain inputs
+scan_out           out    19     see text  scan chain outputs
 =================  =====  =====  ========  =================================================
 
 Scan chains: bits 2p and 2p+1 serve partition ``u_part<p>`` (p = 0 to 7),
