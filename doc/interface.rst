@@ -194,21 +194,21 @@ handshake.
 
 Register map
 
-======  ===============  =====  =======  =====  =======================================================
-offset  name             clock  access   reset  fields
-======  ===============  =====  =======  =====  =======================================================
-0x000   TBL_ADDR         hclk   RW       0      [9:0] node number, or group word address w
-0x004   TBL_WDATA_LO     hclk   RW       0      [31:0] bits [31:0] of the table word to write
-0x008   TBL_WDATA_HI     hclk   RW       0      [31:0] bits [63:32] of the table word to write
-0x00C   TBL_CMD          core   WO       0      [2:0] partition, [6:4] operation; reads as 0
-0x010   TBL_STATUS       core   RO       0      [0] busy
-0x014   TBL_RDATA_LO     core   RO       0      [31:0] bits [31:0] of the last word read
-0x018   TBL_RDATA_HI     core   RO       0      [31:0] bits [63:32] of the last word read
-0x01C   CORE_STATUS      core   RW1C     1      [0] core reset seen; write 1 to clear
-0x020   WEIGHT0..7       core   RW       0      [3:0] UNICAST, [11:8] MULTICAST; link g at 0x020 + 4g
-0x040   PARITY_COUNT0..7 core   RW       0      [15:0] bad nodes seen by partition p, at 0x040 + 4p;
-                                                stops at 0xFFFF; any write clears it
-======  ===============  =====  =======  =====  =======================================================
+======  ================  =====  =======  =====  =======================================================
+offset  name              clock  access   reset  fields
+======  ================  =====  =======  =====  =======================================================
+0x000   TBL_ADDR          hclk   RW       0      [9:0] node number, or group word address w
+0x004   TBL_WDATA_LO      hclk   RW       0      [31:0] bits [31:0] of the table word to write
+0x008   TBL_WDATA_HI      hclk   RW       0      [31:0] bits [63:32] of the table word to write
+0x00C   TBL_CMD           core   WO       0      [2:0] partition, [6:4] operation; reads as 0
+0x010   TBL_STATUS        core   RO       0      [0] busy
+0x014   TBL_RDATA_LO      core   RO       0      [31:0] bits [31:0] of the last word read
+0x018   TBL_RDATA_HI      core   RO       0      [31:0] bits [63:32] of the last word read
+0x01C   CORE_STATUS       core   RW1C     1      [0] core reset seen; write 1 to clear
+0x020   WEIGHT0..7        core   RW       0      [3:0] UNICAST, [11:8] MULTICAST; link g at 0x020 + 4g
+0x040   PARITY_COUNT0..7  core   RW       0      [15:0] bad nodes seen by partition p, at 0x040 + 4p;
+                                                 stops at 0xFFFF; any write clears it
+======  ================  =====  =======  =====  =======================================================
 
 Unused fields read as 0 and ignore writes.
 
@@ -222,17 +222,17 @@ may be rewritten as soon as the TBL_CMD write has completed. TBL_STATUS.busy
 is 1 from the completion of the TBL_CMD write until the operation has ended
 in the partition.
 
-=========  ==========  ===============================================================
-operation  name        effect in partition TBL_CMD[2:0]
-=========  ==========  ===============================================================
-0          node write  node TBL_ADDR[9:0] := {TBL_WDATA_HI, TBL_WDATA_LO}
-1          group write group word TBL_ADDR[8:0] := {TBL_WDATA_HI, TBL_WDATA_LO}
-2          node read   TBL_RDATA := node TBL_ADDR[9:0]
-3          group read  TBL_RDATA := group word TBL_ADDR[8:0]
-4          fence       ends once every multicast descriptor that the partition looked up
-                       before the fence has ended its walk
-5 to 7     (none)      the TBL_CMD write ends with ERROR
-=========  ==========  ===============================================================
+=========  ===========  ===============================================================
+operation  name         effect in partition TBL_CMD[2:0]
+=========  ===========  ===============================================================
+0          node write   node TBL_ADDR[9:0] := {TBL_WDATA_HI, TBL_WDATA_LO}
+1          group write  group word TBL_ADDR[8:0] := {TBL_WDATA_HI, TBL_WDATA_LO}
+2          node read    TBL_RDATA := node TBL_ADDR[9:0]
+3          group read   TBL_RDATA := group word TBL_ADDR[8:0]
+4          fence        ends once every multicast descriptor that the partition looked up
+                        before the fence has ended its walk
+5 to 7     (none)       the TBL_CMD write ends with ERROR
+=========  ===========  ===============================================================
 
 The node write stores the word as given: software computes the parity bit.
 Table contents are not defined after power-up, so software writes every group
