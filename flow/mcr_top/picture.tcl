@@ -1,0 +1,11 @@
+set kit $::env(PLATFORM_DIR)
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(TOP_VT) {
+  read_lef $kit/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+}
+read_lef $kit/lef/mcr_part.lef
+read_def $::env(TOP_DEF)
+
+# cells and partitions, without the grid
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Shape Types/Routing/*} false} -display_option {Instances/Physical/* false} $::env(TOP_PICTURE)
