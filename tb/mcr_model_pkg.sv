@@ -335,7 +335,7 @@ package mcr_model_pkg;
       group_changing[partition][word_address] = group_written[partition][word_address];
       group_table[partition][word_address] = word;
       group_written[partition][word_address] = 1'b1;
-      foreach (multicast_stream[partition][i]) begin
+      for (int i = 0; i < multicast_stream[partition].size(); i++) begin
         walk_expectation walk;
         walk = multicast_stream[partition][i];
         if ((walk.group >> 2) == word_address && walk.position == 0) begin
@@ -465,7 +465,7 @@ package mcr_model_pkg;
     function int copies_outstanding(int link);
       int total;
       total = unicast_stream[link].size();
-      foreach (multicast_stream[link][i]) begin
+      for (int i = 0; i < multicast_stream[link].size(); i++) begin
         total += multicast_stream[link][i].owed();
       end
       return total;

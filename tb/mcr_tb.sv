@@ -1,0 +1,1506 @@
+module mcr_tb;
+
+  import mcr_model_pkg::*;
+  import mcr_bench_pkg::*;
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam int UNICAST = 1;
+  localparam int MULTICAST = 2;
+
+  // AHB inputs change a little after the hclk edge: the slave's registers
+  // behind clock gates may take their edge after the bench's nonblocking
+  // updates of that edge, and a change of hresetn at the edge itself was
+  // seen one cycle early
+  localparam realtime SKEW = 0.1;
+
+  // clocks and resets
+  real core_period_ns;
+  real hclk_period_ns;
+  logic core_clk;
+  logic hclk;
+  logic core_rst_n;
+  logic hresetn;
+
+  // block ports
+  logic ing_valid;
+  logic [95:0] ing_desc;
+  wire ing_credit;
+  wire [7:0] egr_valid;
+  wire [511:0] egr_data;
+  logic [7:0] egr_credit;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  logic scan_en;
+  logic [18:0] scan_in;
+  wire [18:0] scan_out;
+
+  // single slave, so its ready is the bus ready
+  assign ahb_hready = ahb_hreadyout;
+
+  mcr_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ing_valid     (ing_valid),
+    .ing_desc      (ing_desc),
+    .ing_credit    (ing_credit),
+    .egr_valid     (egr_valid),
+    .egr_data      (egr_data),
+    .egr_credit    (egr_credit),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clocks
+  initial begin
+    core_period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // hclk starts at an odd phase so that its edges drift across core_clk
+  initial begin
+    hclk_period_ns = 2.5;
+    hclk = 1'b0;
+    #0.373;
+    forever begin
+      #(hclk_period_ns / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // bench state
+  mcr_model model;
+  mcr_bench bench;
+  int unsigned cycle = 0;
+
+  // core reset and ingress
+  int core_reset_request = 0;
+  bit core_in_reset = 1'b0;
+  bit bench_running = 1'b0;
+  int release_cycles = 0;
+  realtime core_reset_fall_time = 0;
+  logic [95:0] ingress_queue[$];
+  int ingress_credits = 0;
+  int ingress_credits_received = 0;
+  int ingress_sent = 0;
+  int ingress_first_credit = 0;
+  int ingress_sent_at_release = 0;
+
+  // egress receivers
+  int receiver_buffer [8];
+  int receiver_owed [8];
+  int receiver_outstanding [8];
+  bit receiver_hold [8];
+  int receiver_gap [8];
+  int receiver_timer [8];
+  int copies_received [8];
+
+  // measurements
+  bit rate_watch = 1'b0;
+  int multicast_times [8][$];
+  bit hop_watch = 1'b0;
+  int hop_last_cycle [8];
+  logic [23:0] hop_last_handle [8];
+  int hop_largest = 0;
+
+  // turn monitor
+  bit turn_watch [8];
+  int turn_stock [8][3];
+  int turn_sent [8][3];
+  int turn_source [8];
+  int turn_length [8];
+  int turn_runs [8];
+  int turn_first_cycle [8];
+
+  // hclk side
+  bit hclk_reset_acted = 1'b0;
+  bit ahb_live = 1'b0;
+  bit ahb_idle_phase = 1'b0;
+
+  initial begin
+    for (int g = 0; g < 8; g++) begin
+      receiver_buffer[g] = 32;
+      receiver_owed[g] = 0;
+      receiver_outstanding[g] = 0;
+      receiver_hold[g] = 1'b0;
+      receiver_gap[g] = 1;
+      receiver_timer[g] = 0;
+      copies_received[g] = 0;
+      hop_last_cycle[g] = 0;
+      hop_last_handle[g] = '0;
+      turn_watch[g] = 1'b0;
+    end
+  end
+
+  // core_clk side: reset, ingress sender, egress receivers, monitors
+  always @(posedge core_clk) begin
+    bit next_in_reset;
+    logic [95:0] descriptor;
+    logic [63:0] copy;
+    string message;
+
+    cycle++;
+    bench.cycle = cycle;
+
+    if (!core_rst_n) begin
+      if (!core_in_reset) begin
+        model.core_reset();
+        core_reset_fall_time = $realtime;
+        ingress_credits = 0;
+        ingress_credits_received = 0;
+        ingress_first_credit = 0;
+        ingress_sent_at_release = ingress_sent;
+        for (int g = 0; g < 8; g++) begin
+          receiver_owed[g] = receiver_buffer[g];
+          receiver_outstanding[g] = 0;
+          receiver_timer[g] = 0;
+          turn_watch[g] = 1'b0;
+        end
+      end else begin
+        if (egr_valid !== 8'h00) begin
+          bench.fail($sformatf("egr_valid %b during core reset", egr_valid));
+        end
+        if (ing_credit !== 1'b0) begin
+          bench.fail("ing_credit during core reset");
+        end
+      end
+      core_in_reset = 1'b1;
+      release_cycles = 0;
+    end else if (bench_running) begin
+      core_in_reset = 1'b0;
+      release_cycles++;
+
+      // ingress credits
+      if (ing_credit === 1'b1) begin
+        ingress_credits++;
+        ingress_credits_received++;
+        if (ingress_first_credit == 0) begin
+          ingress_first_credit = release_cycles;
+          if (release_cycles > 5) begin
+            bench.fail($sformatf("first ing_credit %0d cycles after the reset ended", release_cycles - 1));
+          end
+        end
+        if (ingress_credits > INTAKE_ENTRIES) begin
+          bench.fail($sformatf("ing_credit gives %0d credits, more than the intake holds", ingress_credits));
+        end
+      end else if (ing_credit !== 1'b0) begin
+        bench.fail("ing_credit unknown");
+      end
+      if (release_cycles == 6 && ingress_first_credit == 0) begin
+        bench.fail("no ing_credit within 4 cycles of the reset");
+      end
+      if (release_cycles == 40 && ingress_sent == ingress_sent_at_release && ingress_credits != INTAKE_ENTRIES) begin
+        bench.fail($sformatf("%0d ing_credit pulses after the reset, expected %0d", ingress_credits, INTAKE_ENTRIES));
+      end
+
+      // egress links
+      for (int g = 0; g < 8; g++) begin
+        if (egr_valid[g] === 1'b1) begin
+          copy = egr_data[64 * g +: 64];
+          if ($isunknown(copy)) begin
+            bench.fail($sformatf("link %0d carries unknown data", g));
+          end
+          if (receiver_outstanding[g] <= 0) begin
+            bench.fail($sformatf("link %0d sent without a credit", g));
+          end else begin
+            receiver_outstanding[g]--;
+          end
+          receiver_owed[g]++;
+          copies_received[g]++;
+          message = model.check_copy(g, copy);
+          if (message != "") begin
+            bench.fail(message);
+          end
+          if (rate_watch && copy[36]) begin
+            multicast_times[g].push_back(int'(cycle));
+          end
+          if (hop_watch) begin
+            if (hop_last_handle[g] == copy[63:40] && int'(cycle) - hop_last_cycle[g] > hop_largest) begin
+              hop_largest = int'(cycle) - hop_last_cycle[g];
+            end
+            hop_last_handle[g] = copy[63:40];
+            hop_last_cycle[g] = int'(cycle);
+          end
+          if (turn_watch[g]) begin
+            turn_copy(g, copy[36] ? MULTICAST : UNICAST);
+          end
+        end else if (egr_valid[g] !== 1'b0) begin
+          bench.fail($sformatf("egr_valid[%0d] unknown", g));
+        end else if (turn_watch[g]) begin
+          turn_idle(g);
+        end
+      end
+    end
+
+    // next cycle
+    next_in_reset = core_reset_request > 0;
+    if (next_in_reset) begin
+      core_reset_request--;
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
+
+    if (!next_in_reset && bench_running && ingress_credits > 0 && ingress_queue.size() > 0) begin
+      descriptor = ingress_queue.pop_front();
+      ingress_credits--;
+      ingress_sent++;
+      model.accept(descriptor);
+      ing_valid <= 1'b1;
+      ing_desc <= descriptor;
+    end else begin
+      ing_valid <= 1'b0;
+      ing_desc <= {$urandom, $urandom, $urandom};
+    end
+
+    for (int g = 0; g < 8; g++) begin
+      if (!next_in_reset && bench_running && !receiver_hold[g] && receiver_owed[g] > 0 &&
+          receiver_timer[g] == 0 && receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
+        egr_credit[g] <= 1'b1;
+        receiver_owed[g]--;
+        receiver_outstanding[g]++;
+        receiver_timer[g] = receiver_gap[g] - 1;
+      end else begin
+        egr_credit[g] <= 1'b0;
+        if (receiver_timer[g] > 0) begin
+          receiver_timer[g]--;
+        end
+      end
+    end
+  end
+
+  // turn rule: a check applies only while the other source is known to wait,
+  // that is while fewer of its copies have left than stood at the arbiter
+  // when the link was released. Copies wait on both sides before any credit
+  // comes, and a turn ends only on its own empty source, so the first run
+  // after the release is a whole turn too
+  function automatic bit turn_waiting(int link, int source);
+    return turn_sent[link][source] < turn_stock[link][source];
+  endfunction
+
+  function automatic int turn_size(int link, int source);
+    return source == UNICAST ? int'(model.weight_unicast[link]) + 1 : int'(model.weight_multicast[link]) + 1;
+  endfunction
+
+  function automatic void turn_copy(int link, int source);
+    int other;
+    other = source == UNICAST ? MULTICAST : UNICAST;
+    if (turn_first_cycle[link] < 0) begin
+      turn_first_cycle[link] = int'(cycle);
+    end
+    if (turn_source[link] == source) begin
+      turn_length[link]++;
+      if (turn_length[link] > turn_size(link, source) && turn_waiting(link, other)) begin
+        bench.fail($sformatf("link %0d: turn of %0d copies from source %0d while the other waited (weight turn %0d)",
+                             link, turn_length[link], source, turn_size(link, source)));
+      end
+    end else begin
+      if (turn_source[link] != 0 && turn_length[link] < turn_size(link, turn_source[link]) &&
+          turn_waiting(link, turn_source[link])) begin
+        bench.fail($sformatf("link %0d: turn of source %0d ended after %0d of %0d copies while it still had copies",
+                             link, turn_source[link], turn_length[link], turn_size(link, turn_source[link])));
+      end
+      turn_source[link] = source;
+      turn_length[link] = 1;
+      turn_runs[link]++;
+    end
+    turn_sent[link][source]++;
+  endfunction
+
+  // the link holds credits from its first copy on, so it may not idle while
+  // copies are known to wait
+  function automatic void turn_idle(int link);
+    if (turn_first_cycle[link] >= 0 && (turn_waiting(link, UNICAST) || turn_waiting(link, MULTICAST))) begin
+      bench.fail($sformatf("link %0d idled with a credit while copies waited (%0d unicast, %0d multicast sent)",
+                           link, turn_sent[link][UNICAST], turn_sent[link][MULTICAST]));
+    end
+  endfunction
+
+  function automatic void turn_start(int link, int unicast_stock, int multicast_stock);
+    turn_stock[link][UNICAST] = unicast_stock;
+    turn_stock[link][MULTICAST] = multicast_stock;
+    turn_sent[link][UNICAST] = 0;
+    turn_sent[link][MULTICAST] = 0;
+    turn_source[link] = 0;
+    turn_length[link] = 0;
+    turn_runs[link] = 0;
+    turn_first_cycle[link] = -1;
+    turn_watch[link] = 1'b1;
+  endfunction
+
+  // hclk side: protocol monitor and reset of the model's staging registers
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      model.hclk_reset();
+      bench.hclk_reset();
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        bench.fail("ahb_hreadyout low or ahb_hresp ERROR during hresetn");
+      end
+      hclk_reset_acted = 1'b1;
+      ahb_live = 1'b1;
+      ahb_idle_phase = 1'b0;
+    end else if (ahb_live) begin
+      if (hclk_reset_acted && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        bench.fail("ahb_hreadyout low or ahb_hresp ERROR after hresetn");
+      end
+      if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)) begin
+        bench.fail("ahb_hreadyout or ahb_hresp unknown");
+      end
+      if (ahb_idle_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        bench.fail("IDLE or BUSY transfer not answered with a zero-wait OKAY");
+      end
+      ahb_idle_phase = ahb_hsel && ahb_hready && (ahb_htrans == HTRANS_IDLE || ahb_htrans == HTRANS_BUSY);
+      hclk_reset_acted = 1'b0;
+    end
+  end
+
+  // AHB-Lite master: one process runs queued transfers in order, one at a
+  // time; the address phase of a queued transfer starts at the edge where
+  // the previous one ended or was cut by hresetn
+  typedef struct {
+    logic [11:0] address;
+    bit write;
+    logic [31:0] data;
+    logic [2:0] size;
+    logic [1:0] trans;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  int ahb_submitted = 0;
+  int ahb_finished = 0;
+  bit ahb_result_error [int];
+  bit ahb_result_aborted [int];
+  logic [31:0] ahb_result_data [int];
+  int ahb_result_waits [int];
+  int ahb_phase = 0;
+  bit ahb_deselect = 1'b0;
+  bit verbose = 1'b0;
+  int ahb_waits = 0;
+  bit ahb_error_cycle = 1'b0;
+  ahb_request_t ahb_current;
+
+  function automatic int ahb_submit(logic [11:0] address, bit write, logic [31:0] data, logic [2:0] size,
+                                    logic [1:0] trans);
+    ahb_request_t request;
+    request.address = address;
+    request.write = write;
+    request.data = data;
+    request.size = size;
+    request.trans = trans;
+    ahb_requests.push_back(request);
+    ahb_submitted++;
+    return ahb_submitted - 1;
+  endfunction
+
+  function automatic void ahb_finish(bit error, bit aborted, logic [31:0] read_data);
+    ahb_result_error[ahb_finished] = error;
+    ahb_result_aborted[ahb_finished] = aborted;
+    ahb_result_data[ahb_finished] = read_data;
+    ahb_result_waits[ahb_finished] = ahb_waits;
+    ahb_finished++;
+    ahb_phase = 0;
+  endfunction
+
+  always @(posedge hclk) begin
+    if (ahb_phase == 1) begin
+      if (!hresetn) begin
+        ahb_finish(1'b0, 1'b1, '0);
+      end else begin
+        ahb_phase = 2;
+        ahb_hsel <= #(SKEW) 1'b1;
+        ahb_waits = 0;
+        ahb_error_cycle = 1'b0;
+        ahb_htrans <= #(SKEW) HTRANS_IDLE;
+        ahb_hwdata <= #(SKEW) ahb_current.write ? ahb_current.data : $urandom;
+      end
+    end else if (ahb_phase == 2) begin
+      if (!hresetn) begin
+        if (verbose) begin
+          $display("%0t ns: ahb access to %h cut by hresetn", $realtime, ahb_current.address);
+        end
+        ahb_finish(1'b0, 1'b1, '0);
+      end else if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp === 1'b1 && !ahb_error_cycle) begin
+          bench.fail($sformatf("ERROR response at %h without its first cycle", ahb_current.address));
+        end
+        if (ahb_hresp !== 1'b1 && ahb_error_cycle) begin
+          bench.fail($sformatf("OKAY response at %h after an ERROR cycle", ahb_current.address));
+        end
+        if (!ahb_current.write && ahb_hresp !== 1'b1 && $isunknown(ahb_hrdata)) begin
+          bench.fail($sformatf("read of %h returns unknown bits", ahb_current.address));
+        end
+        if (verbose) begin
+          $display("%0t ns: ahb %s %h data %h %s", $realtime, ahb_current.write ? "write" : "read", ahb_current.address,
+                   ahb_current.write ? ahb_current.data : ahb_hrdata, ahb_hresp === 1'b1 ? "ERROR" : "OKAY");
+        end
+        ahb_finish(ahb_hresp === 1'b1, 1'b0, ahb_hrdata);
+      end else begin
+        if (ahb_error_cycle) begin
+          bench.fail($sformatf("ERROR response at %h not ended in its second cycle", ahb_current.address));
+        end
+        ahb_error_cycle = ahb_hresp === 1'b1;
+        ahb_waits++;
+        if (ahb_waits > 4000) begin
+          bench.fail($sformatf("AHB access at %h never completes", ahb_current.address));
+          ahb_finish(1'b0, 1'b1, '0);
+        end
+      end
+    end
+    if (ahb_phase == 0) begin
+      if (ahb_requests.size() > 0) begin
+        ahb_current = ahb_requests.pop_front();
+        ahb_phase = 1;
+        ahb_hsel <= #(SKEW) !ahb_deselect;
+        ahb_haddr <= #(SKEW) ahb_current.address;
+        ahb_htrans <= #(SKEW) ahb_current.trans;
+        ahb_hwrite <= #(SKEW) ahb_current.write;
+        ahb_hsize <= #(SKEW) ahb_current.size;
+      end else begin
+        ahb_htrans <= #(SKEW) HTRANS_IDLE;
+      end
+    end
+  end
+
+  task automatic ahb_wait(int id, output bit error, output logic [31:0] read_data, output int waits,
+                          output bit aborted);
+    wait (ahb_finished > id);
+    error = ahb_result_error[id];
+    aborted = ahb_result_aborted[id];
+    read_data = ahb_result_data[id];
+    waits = ahb_result_waits[id];
+  endtask
+
+  task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] data,
+                              input logic [2:0] size, input logic [1:0] trans,
+                              output bit error, output logic [31:0] read_data, output int waits,
+                              output bit aborted);
+    ahb_wait(ahb_submit(address, write, data, size, trans), error, read_data, waits, aborted);
+  endtask
+
+  logic [31:0] job_value = '0;
+
+  task automatic run_jobs();
+    while (bench.jobs.size() > 0) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic job_access(job_t job, output bit error, output logic [31:0] value, output int waits);
+    bit aborted;
+    ahb_transfer(job.address, job.write, job.data, job.size, HTRANS_NONSEQ, error, value, waits, aborted);
+    if (aborted) begin
+      bench.fail($sformatf("access to %h got no response", job.address));
+      error = 1'b1;
+    end
+  endtask
+
+  task automatic job_idle();
+    bit error;
+    logic [31:0] value;
+    int waits;
+    job_t poll;
+    poll = '{JOB_READ, TBL_STATUS, 1'b0, 3'd2, 32'd0, 1'b0};
+    for (int polls = 0; polls < 4000; polls++) begin
+      job_access(poll, error, value, waits);
+      if (value[31:1] != 0) begin
+        bench.fail($sformatf("TBL_STATUS reads %h", value));
+      end
+      if (!error && value[0] === 1'b0) begin
+        model.tables_settled();
+        return;
+      end
+    end
+    bench.fail("TBL_STATUS stays busy");
+  endtask
+
+  // TBL_CMD gets ERROR only while the previous operation is busy, and is
+  // then retried once the table is idle
+  initial begin : register_jobs
+    job_t job;
+    bit error;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int waits;
+    forever begin
+      @(posedge hclk);
+      if (bench.jobs.size() == 0) begin
+        continue;
+      end
+      job = bench.jobs[0];
+      error = 1'b0;
+      waits = 0;
+      if (job.kind == JOB_IDLE || (job.kind == JOB_COMMAND && job.careful)) begin
+        job_idle();
+      end
+      if (job.kind == JOB_COMMAND) begin
+        if (job.careful) begin
+          model.register_write(TBL_CMD, job.data);
+        end
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          job_access(job, error, value, waits);
+          if (!error) begin
+            break;
+          end
+          if (job.careful) begin
+            bench.fail("TBL_CMD ended with ERROR while the table was idle");
+            break;
+          end
+          job_idle();
+        end
+        if (error) begin
+          bench.fail("TBL_CMD keeps ending with ERROR");
+        end else if (!job.careful) begin
+          model.register_write(TBL_CMD, job.data);
+        end
+      end else if (job.kind != JOB_IDLE) begin
+        job_access(job, error, value, waits);
+        case (job.kind)
+          JOB_WRITE: begin
+            if (error) begin
+              bench.fail($sformatf("write of %h to %h ended with ERROR", job.data, job.address));
+            end else begin
+              model.register_write(job.address, job.data);
+            end
+          end
+          JOB_CHECK, JOB_READ: begin
+            job_value = value;
+            model.register_read(job.address, expected, mask);
+            if (error) begin
+              bench.fail($sformatf("read of %h ended with ERROR", job.address));
+            end else if (job.kind == JOB_CHECK && (value & mask) !== (expected & mask)) begin
+              bench.fail($sformatf("register %h reads %h, expected %h (mask %h)", job.address, value, expected, mask));
+            end
+          end
+          default: begin
+            if (!error) begin
+              bench.fail($sformatf("%s of %h at %h size %0d ended with OKAY, expected ERROR",
+                                   job.write ? "write" : "read", job.data, job.address, job.size));
+            end
+          end
+        endcase
+        if (!error && !model.is_core_register(job.address) && waits != 0) begin
+          bench.fail($sformatf("hclk register %h took %0d wait states", job.address, waits));
+        end
+      end
+      void'(bench.jobs.pop_front());
+    end
+  end
+
+  task automatic send(logic [95:0] descriptor);
+    ingress_queue.push_back(descriptor);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent(int timeout);
+    int waited;
+    waited = 0;
+    while (ingress_queue.size() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        bench.fail($sformatf("ingress stalled with %0d descriptors waiting", ingress_queue.size()));
+        ingress_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  // every expected copy has arrived, and nothing else follows
+  task automatic wait_drain(int timeout);
+    int waited;
+    waited = 0;
+    while (ingress_queue.size() > 0 || model.total_outstanding() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        for (int g = 0; g < 8; g++) begin
+          if (model.copies_outstanding(g) > 0) begin
+            bench.fail($sformatf("link %0d: %0d copies missing (%0d unicast, %0d walks)", g, model.copies_outstanding(g),
+                                 model.unicast_outstanding(g), model.handles_outstanding(g)));
+          end
+        end
+        ingress_queue.delete();
+        return;
+      end
+    end
+    core_cycles(200);
+  endtask
+
+  task automatic pulse_hresetn();
+    @(posedge hclk);
+    hresetn <= #(SKEW) 1'b0;
+    @(posedge hclk);
+    hresetn <= #(SKEW) 1'b1;
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_request = cycles;
+    @(negedge core_rst_n);
+    @(posedge core_rst_n);
+  endtask
+
+  // lowest partition's copies per cycle, from the copy at 10% of a link's
+  // stream to the one at 85%, so that filling and draining stay outside
+  function automatic real copy_rate();
+    real lowest;
+    real rate;
+    int first;
+    int last;
+    lowest = 1.0e9;
+    for (int g = 0; g < 8; g++) begin
+      if (multicast_times[g].size() >= 40) begin
+        first = multicast_times[g].size() / 10;
+        last = multicast_times[g].size() * 85 / 100;
+        rate = real'(last - first) / real'(multicast_times[g][last] - multicast_times[g][first]);
+        $display("link %0d: %0d multicast copies, %0.3f copies per cycle", g, multicast_times[g].size(), rate);
+        if (rate < lowest) begin
+          lowest = rate;
+        end
+      end else begin
+        bench.fail($sformatf("link %0d: %0d multicast copies, too few to measure", g, multicast_times[g].size()));
+        lowest = 0.0;
+      end
+    end
+    return lowest;
+  endfunction
+
+  function automatic void clear_rate();
+    for (int g = 0; g < 8; g++) begin
+      multicast_times[g].delete();
+    end
+  endfunction
+
+  // sustained workload: lists of 1 to 16 copies, one per port, nodes of a
+  // list in consecutive numbers so that each hop changes bank
+  task automatic test_workload();
+    int chain_base[2];
+    int word_addresses[8];
+    int chains[8][2][$];
+    int ports[$];
+    int groups[$];
+    int length;
+    int chain;
+    int offset;
+    int total;
+
+    chain_base = '{100, 600};
+    word_addresses = '{1, 70, 129, 200, 257, 330, 385, 500};
+    for (int p = 0; p < 8; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        bench.node_range(chain_base[c] + 20 * p, 16, 1, chains[p][c]);
+        bench.shuffled_ports(ports);
+        bench.write_list(p, chains[p][c], ports, -1, -1);
+      end
+    end
+    foreach (word_addresses[i]) begin
+      for (int e = 0; e < 4; e++) begin
+        groups.push_back(4 * word_addresses[i] + e);
+      end
+    end
+    foreach (groups[k]) begin
+      length = 1 + $urandom % 16;
+      for (int p = 0; p < 8; p++) begin
+        chain = $urandom % 2;
+        offset = $urandom % (17 - length);
+        bench.set_entry(p, groups[k], chains[p][chain][offset], length);
+      end
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+
+    total = 640;
+    rate_watch = 1'b1;
+    for (int i = 0; i < total; i++) begin
+      if ($urandom % 12 == 0) begin
+        send(bench.fresh_unicast($urandom % 128));
+      end else begin
+        send(bench.fresh_multicast(groups[$urandom % groups.size()]));
+      end
+    end
+    wait_drain(60000);
+    rate_watch = 1'b0;
+    $display("FIGURE copy_rate %0.3f", copy_rate());
+  endtask
+
+  // one walk at a time
+  task automatic test_hop();
+    int nodes[$];
+    int ports[$];
+    int groups[3];
+
+    groups = '{8, 9, 10};
+    bench.shuffled_ports(ports);
+    bench.node_range(300, 16, 1, nodes);
+    bench.write_common_list(nodes, ports);
+    nodes = '{4, 520, 12, 528, 20, 536, 28, 544};
+    bench.write_common_list(nodes, ports);
+    bench.node_range(3, 8, 4, nodes);
+    bench.write_common_list(nodes, ports);
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, 8, 300, 16);
+      bench.set_entry(p, 9, 4, 8);
+      bench.set_entry(p, 10, 3, 8);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+
+    hop_watch = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      foreach (groups[k]) begin
+        send(bench.fresh_multicast(groups[k]));
+        wait_drain(2000);
+      end
+    end
+    hop_watch = 1'b0;
+    $display("FIGURE hop_cycles %0d", hop_largest);
+  endtask
+
+  // lookups that alternate group macros, walks that alternate the halves of one bank
+  task automatic test_banks();
+    int groups[6];
+    int lists[6][$];
+    int ports[$];
+
+    groups = '{4, 516, 1028, 1540, 5, 6};
+    lists[0] = '{4, 520, 12, 528, 20, 536};
+    lists[1] = '{516, 8, 524, 16, 532, 24};
+    lists[2] = '{28, 32, 36, 40};
+    lists[3] = '{540, 544, 548, 552};
+    lists[4] = '{1, 513, 5, 517, 9};
+    lists[5] = '{514, 2, 518, 6, 522, 10, 526};
+    bench.shuffled_ports(ports);
+    foreach (groups[k]) begin
+      bench.write_common_list(lists[k], ports);
+      for (int p = 0; p < 8; p++) begin
+        bench.set_entry(p, groups[k], lists[k][0], lists[k].size());
+      end
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    for (int p = 0; p < 8; p++) begin
+      bench.table_read_check(p, OP_GROUP_READ, 129);
+      bench.table_read_check(p, OP_NODE_READ, 516);
+    end
+
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        send(bench.fresh_multicast(groups[k]));
+      end
+    end
+    wait_drain(8000);
+
+    // walks of three banks meet in bank 0 and 1 with the egress slowed
+    for (int g = 0; g < 8; g++) begin
+      receiver_gap[g] = 2 + g % 3;
+    end
+    for (int i = 0; i < 60; i++) begin
+      send(bench.fresh_multicast(groups[$urandom % 6]));
+      if (i % 7 == 0) begin
+        send(bench.fresh_unicast($urandom % 128));
+      end
+    end
+    wait_drain(20000);
+  endtask
+
+  // lists of 24 and 63 copies, longer than the ring holds at full rate
+  task automatic test_long();
+    int nodes[$];
+    int ports[$];
+
+    bench.node_range(480, 63, 1, nodes);
+    bench.shuffled_ports(ports);
+    bench.write_common_list(nodes, ports);
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, 12, nodes[39], 24);
+      bench.set_entry(p, 13, nodes[0], 63);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+
+    rate_watch = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      send(bench.fresh_multicast(12));
+    end
+    wait_drain(20000);
+    $display("FIGURE copy_rate_24 %0.3f", copy_rate());
+    clear_rate();
+    for (int i = 0; i < 20; i++) begin
+      send(bench.fresh_multicast(13));
+    end
+    wait_drain(20000);
+    $display("FIGURE copy_rate_63 %0.3f", copy_rate());
+    rate_watch = 1'b0;
+  endtask
+
+  // weighted arbitration: copies wait on both sides of every link before
+  // credits are released, then slow receivers
+  task automatic test_arbiter();
+    int nodes[$];
+    int ports[$];
+    int unicast_weights[8];
+    int multicast_weights[8];
+    int sequence_links[$];
+    int unicast_stock[8];
+    int left;
+    int multicast_sent;
+
+    unicast_weights = '{0, 1, 0, 2, 1, 3, 0, 1};
+    multicast_weights = '{0, 0, 1, 1, 2, 0, 3, 1};
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(700, 2, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, -1);
+      bench.set_entry(p, 20, 700, p == 7 ? 0 : 2);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    for (int g = 0; g < 8; g++) begin
+      bench.set_weight(g, unicast_weights[g], multicast_weights[g]);
+      bench.register_check(WEIGHT_BASE + 12'(4 * g));
+    end
+    run_jobs();
+
+    // multicast first, few enough that the partitions take all of it
+    multicast_sent = 10;
+    for (int i = 0; i < multicast_sent; i++) begin
+      send(bench.fresh_multicast(20));
+    end
+    wait_sent(2000);
+    core_cycles(300);
+    for (int i = 0; i < 14; i++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (g != 6) begin
+          send(bench.fresh_unicast(16 * g + $urandom % 16));
+          sequence_links.push_back(g);
+        end
+      end
+    end
+    core_cycles(600);
+    for (int g = 0; g < 8; g++) begin
+      if (copies_received[g] != 0) begin
+        bench.fail($sformatf("link %0d sent before any credit", g));
+      end
+    end
+
+    // descriptors that left the intake sit in the unicast queues
+    left = ingress_credits_received - INTAKE_ENTRIES - multicast_sent;
+    $display("descriptors in unicast queues: %0d", left);
+    if (left < 7) begin
+      bench.fail($sformatf("only %0d unicast descriptors left the intake", left));
+    end
+    for (int g = 0; g < 8; g++) begin
+      unicast_stock[g] = 0;
+    end
+    for (int i = 0; i < left && i < sequence_links.size(); i++) begin
+      unicast_stock[sequence_links[i]]++;
+    end
+    for (int g = 0; g < 8; g++) begin
+      turn_start(g, unicast_stock[g], g == 7 ? 0 : 8);
+      receiver_hold[g] = 1'b0;
+    end
+    wait_drain(20000);
+    for (int g = 0; g < 8; g++) begin
+      turn_watch[g] = 1'b0;
+      $display("link %0d: turns of %0d and %0d, %0d runs", g, unicast_weights[g] + 1, multicast_weights[g] + 1,
+               turn_runs[g]);
+    end
+
+    // slow receivers, some stopping for a while
+    for (int g = 0; g < 8; g++) begin
+      receiver_gap[g] = 1 + $urandom % 6;
+    end
+    fork
+      begin
+        for (int i = 0; i < 240; i++) begin
+          if ($urandom % 3 == 0) begin
+            send(bench.fresh_unicast($urandom % 128));
+          end else begin
+            send(bench.fresh_multicast(20));
+          end
+        end
+        wait_drain(40000);
+      end
+      begin
+        for (int step = 0; step < 12; step++) begin
+          core_cycles(150);
+          receiver_hold[step % 8] = ~receiver_hold[step % 8];
+        end
+        for (int g = 0; g < 8; g++) begin
+          receiver_hold[g] = 1'b0;
+        end
+      end
+    join
+
+    // every link stopped until the intake queues of all partitions are full
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b1;
+      receiver_gap[g] = 1;
+    end
+    for (int i = 0; i < 120; i++) begin
+      send(bench.fresh_multicast(20));
+    end
+    core_cycles(1500);
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b0;
+    end
+    wait_drain(20000);
+  endtask
+
+  // bad nodes mid-list, and one behind a list's tail that no walk reads
+  task automatic test_parity();
+    int nodes[$];
+    int ports[$];
+    int bad_count;
+
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(200, 8, 1, nodes);
+      bench.write_list(p, nodes, ports, p, -1);
+      bench.set_entry(p, 40, 200, 8);
+      bench.node_range(220, 4, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, 250);
+      bench.node_range(250, 1, 1, nodes);
+      bench.write_list(p, nodes, ports, 0, -1);
+      bench.set_entry(p, 41, 220, 4);
+      bench.node_range(230, 6, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, -1);
+      bench.set_entry(p, 42, 230, 6);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+
+    bad_count = 0;
+    for (int i = 0; i < 40; i++) begin
+      case ($urandom % 4)
+        0: begin
+          send(bench.fresh_multicast(40));
+          bad_count++;
+        end
+        1: send(bench.fresh_multicast(41));
+        2: send(bench.fresh_multicast(42));
+        default: send(bench.fresh_unicast($urandom % 128));
+      endcase
+    end
+    wait_drain(20000);
+    $display("walks ended on a bad node: %0d per partition", bad_count);
+    bench.check_parity_counts();
+
+    bench.register_write(PARITY_COUNT_BASE + 12'(4 * 3), 32'h0000_1234);
+    bench.check_parity_counts();
+    run_jobs();
+    for (int i = 0; i < 10; i++) begin
+      send(bench.fresh_multicast(40));
+      send(bench.fresh_multicast(42));
+    end
+    wait_drain(20000);
+    bench.check_parity_counts();
+    for (int p = 0; p < 8; p++) begin
+      bench.table_read_check(p, OP_NODE_READ, 200 + p);
+    end
+  endtask
+
+  // list swap under back-pressure, the fence, then reuse of the old nodes
+  task automatic test_fence();
+    int old_nodes[$];
+    int new_nodes[$];
+    int other_nodes[$];
+    int ports[$];
+    int link;
+
+    link = 2;
+    receiver_buffer[link] = 4;
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(100, 24, 1, old_nodes);
+      bench.node_range(400, 6, 1, other_nodes);
+      if (p == link) begin
+        bench.write_list(p, old_nodes, ports, -1, -1);
+        bench.set_entry(p, 5, 100, 24);
+      end else begin
+        bench.set_entry(p, 5, 0, 0);
+      end
+      bench.write_list(p, other_nodes, ports, -1, -1);
+      if (p == link) begin
+        bench.node_write(p, 300, node_word(301, 7, 12'h777, 20'h77777));
+      end
+      bench.set_entry(p, 9, 0, 0);
+      bench.set_entry(p, 30, 400, 6);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    core_reset(20);
+
+    // walks of the old list stall behind link 2
+    receiver_hold[link] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      send(bench.fresh_multicast(5));
+    end
+    for (int i = 0; i < 12; i++) begin
+      send(bench.fresh_multicast(30));
+    end
+    core_cycles(300);
+
+    // new list in free nodes, then the group word, in mid-traffic
+    bench.shuffled_ports(ports);
+    bench.node_range(200, 5, 1, new_nodes);
+    bench.write_list(link, new_nodes, ports, -1, -1);
+    bench.set_entry(link, 5, 200, 5);
+    run_jobs();
+    for (int i = 0; i < 2; i++) begin
+      send(bench.fresh_multicast(5));
+      send(bench.fresh_multicast(30));
+    end
+    bench.write_groups(1'b1);
+    bench.table_idle();
+    run_jobs();
+    send(bench.fresh_multicast(5));
+
+    // the first walk cannot leave the partition while link 2 is stalled
+    bench.table_command(link, OP_FENCE, 1'b0);
+    run_jobs();
+    core_cycles(300);
+    bench.register_read(TBL_STATUS);
+    run_jobs();
+    if (job_value !== 32'd1) begin
+      bench.fail($sformatf("TBL_STATUS %h: the fence ended while a walk looked up before it was stalled", job_value));
+    end
+
+    // a command while busy is refused and has no effect
+    bench.stage(300, node_word(1, 1, 12'h123, 20'h45678));
+    bench.expect_error(TBL_CMD, 1'b1, 3'd2, {25'd0, OP_NODE_WRITE, 1'b0, 3'(link)});
+    bench.expect_error(TBL_CMD, 1'b1, 3'd2, {25'd0, OP_FENCE, 1'b0, 3'(link)});
+    run_jobs();
+
+    receiver_hold[link] = 1'b0;
+    bench.table_idle();
+    run_jobs();
+
+    // the old nodes become group 9's list
+    bench.shuffled_ports(ports);
+    bench.write_list(link, old_nodes, ports, -1, -1);
+    bench.set_entry(link, 9, 100, 24);
+    bench.write_groups(1'b1);
+    bench.table_idle();
+    run_jobs();
+    for (int i = 0; i < 6; i++) begin
+      send(bench.fresh_multicast(9));
+      send(bench.fresh_multicast(5));
+      send(bench.fresh_multicast(30));
+    end
+    wait_drain(20000);
+    bench.table_read_check(link, OP_NODE_READ, 300);
+
+    // a second fence behind more stalled walks, then fences with nothing to wait for
+    receiver_hold[link] = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      send(bench.fresh_multicast(9));
+      send(bench.fresh_multicast(30));
+    end
+    core_cycles(300);
+    bench.table_command(link, OP_FENCE, 1'b0);
+    run_jobs();
+    core_cycles(300);
+    bench.register_read(TBL_STATUS);
+    run_jobs();
+    if (job_value !== 32'd1) begin
+      bench.fail($sformatf("TBL_STATUS %h: the second fence ended while walks looked up before it were stalled",
+                           job_value));
+    end
+    receiver_hold[link] = 1'b0;
+    bench.table_idle();
+    wait_drain(20000);
+    for (int p = 0; p < 8; p++) begin
+      bench.table_command(p, OP_FENCE, 1'b0);
+      bench.table_idle();
+    end
+    run_jobs();
+  endtask
+
+  // core reset alone: in mid-traffic with the egress stalled, with a table
+  // write staged and an access waiting on the core
+  task automatic test_core_reset();
+    int nodes[$];
+    int ports[$];
+    bit error;
+    bit aborted;
+    logic [31:0] read_data;
+    int waits;
+    realtime done_time;
+    logic [63:0] new_word;
+
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(40, 12, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, -1);
+      bench.set_entry(p, 60, 40, 12);
+      bench.set_entry(p, 61, 46, 4);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    for (int g = 0; g < 8; g++) begin
+      receiver_buffer[g] = 6;
+    end
+    core_reset(20);
+    for (int g = 0; g < 8; g++) begin
+      bench.set_weight(g, g % 4, 3 - g % 4);
+    end
+    run_jobs();
+
+    // rings and intake queues fill behind the stalled links
+    for (int i = 0; i < 40; i++) begin
+      send(bench.fresh_multicast(60 + i % 2));
+      send(bench.fresh_unicast($urandom % 128));
+    end
+    core_cycles(100);
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b1;
+    end
+    core_cycles(400);
+
+    // stage a write of node 47 in partition 5, which group 61 reaches
+    new_word = node_word(48, 9, 12'hABC, 20'h12345);
+    bench.stage(47, new_word);
+    run_jobs();
+
+    // the access waits for the core when the slave sees the reset
+    fork
+      begin
+        ahb_transfer(WEIGHT_BASE + 12'h4, 1'b0, 32'd0, 3'd2, HTRANS_NONSEQ, error, read_data, waits, aborted);
+        done_time = $realtime;
+      end
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        core_reset_request = 40;
+      end
+    join
+    if (aborted) begin
+      bench.fail("access during core reset got no response");
+    end else if (!error && done_time > core_reset_fall_time + 3.0 * hclk_period_ns + 0.1) begin
+      bench.fail("access waiting on the core ended OKAY after the slave saw the core reset");
+    end
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b0;
+    end
+
+    // started while the slave sees the reset, it completes after it
+    if (!core_in_reset) begin
+      bench.fail("core reset ended too early for the test");
+    end
+    bench.register_check(CORE_STATUS);
+    run_jobs();
+    if (core_in_reset) begin
+      bench.fail("core register access completed during the core reset");
+    end
+    for (int g = 0; g < 8; g++) begin
+      bench.register_check(WEIGHT_BASE + 12'(4 * g));
+    end
+    bench.register_check(TBL_ADDR);
+    bench.register_check(TBL_WDATA_LO);
+    bench.register_check(TBL_WDATA_HI);
+    bench.register_check(TBL_RDATA_LO);
+    bench.register_check(TBL_STATUS);
+
+    // the staged write survives the reset
+    bench.table_command(5, OP_NODE_WRITE, 1'b0);
+    bench.table_idle();
+    run_jobs();
+    bench.table_read_check(5, OP_NODE_READ, 47);
+    bench.register_write(CORE_STATUS, 32'd0);
+    bench.register_check(CORE_STATUS);
+    bench.register_write(CORE_STATUS, 32'd1);
+    bench.register_check(CORE_STATUS);
+    for (int i = 0; i < 20; i++) begin
+      send(bench.fresh_multicast(60 + i % 2));
+      send(bench.fresh_unicast($urandom % 128));
+    end
+    wait_drain(20000);
+
+    // a second reset in flowing traffic, and an access in the first hclk cycle after it
+    for (int i = 0; i < 40; i++) begin
+      send(bench.fresh_multicast(60 + i % 2));
+    end
+    core_cycles(60);
+    core_reset_request = 20;
+    @(posedge core_rst_n);
+    bench.set_weight(3, 5, 9);
+    bench.register_check(WEIGHT_BASE + 12'hC);
+    bench.register_check(CORE_STATUS);
+    for (int i = 0; i < 20; i++) begin
+      send(bench.fresh_multicast(60 + i % 2));
+      send(bench.fresh_unicast($urandom % 128));
+    end
+    wait_drain(20000);
+  endtask
+
+  // hclk reset alone during table operations, with traffic flowing
+  task automatic test_ahb_reset();
+    int nodes[$];
+    int ports[$];
+    bit error;
+    bit aborted;
+    logic [31:0] read_data;
+    int waits;
+
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(800, 10, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, -1);
+      bench.set_entry(p, 70, 800, 10);
+      bench.set_entry(p, 71, 805, 3);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    bench.set_weight(2, 3, 5);
+    bench.set_weight(4, 1, 7);
+    run_jobs();
+
+    for (int i = 0; i < 300; i++) begin
+      send(i % 5 == 0 ? bench.fresh_unicast($urandom % 128) : bench.fresh_multicast(70 + i % 2));
+    end
+
+    // the reset falls while an access waits on the core; the access queued
+    // behind it starts in the first hclk cycle after the reset
+    for (int k = 0; k < 4; k++) begin
+      int cut;
+      int next;
+      bench.stage(803, '0);
+      run_jobs();
+      if (k < 3) begin
+        cut = ahb_submit(TBL_CMD, 1'b1, {25'd0, OP_NODE_READ, 1'b0, 3'(k + 1)}, 3'd2, HTRANS_NONSEQ);
+      end else begin
+        cut = ahb_submit(WEIGHT_BASE + 12'h10, 1'b0, 32'd0, 3'd2, HTRANS_NONSEQ);
+      end
+      case (k)
+        0: next = ahb_submit(WEIGHT_BASE + 12'hC, 1'b1, 32'h0000_0A07, 3'd2, HTRANS_NONSEQ);
+        1: next = ahb_submit(WEIGHT_BASE + 12'h8, 1'b0, 32'd0, 3'd2, HTRANS_NONSEQ);
+        2: next = ahb_submit(TBL_ADDR, 1'b0, 32'd0, 3'd2, HTRANS_NONSEQ);
+        default: next = ahb_submit(WEIGHT_BASE + 12'h10, 1'b0, 32'd0, 3'd2, HTRANS_NONSEQ);
+      endcase
+      wait (ahb_phase == 2);
+      pulse_hresetn();
+      ahb_wait(cut, error, read_data, waits, aborted);
+      if (!aborted) begin
+        bench.fail("the access completed before hresetn fell, so the test could not cut it");
+      end
+      ahb_wait(next, error, read_data, waits, aborted);
+      if (aborted || error) begin
+        bench.fail($sformatf("access %0d in the first cycle after hresetn ended with %s", k, aborted ? "no response" : "ERROR"));
+      end
+      case (k)
+        0: model.register_write(WEIGHT_BASE + 12'hC, 32'h0000_0A07);
+        1: begin
+          if (read_data !== 32'h0000_0503) begin
+            bench.fail($sformatf("WEIGHT2 reads %h in the first cycle after hresetn, expected 0503", read_data));
+          end
+        end
+        2: begin
+          if (read_data !== 32'd0 || waits != 0) begin
+            bench.fail($sformatf("TBL_ADDR reads %h with %0d waits after hresetn", read_data, waits));
+          end
+        end
+        default: begin
+          if (read_data !== 32'h0000_0701) begin
+            bench.fail($sformatf("WEIGHT4 reads %h in the first cycle after hresetn, expected 0701", read_data));
+          end
+        end
+      endcase
+      bench.register_check(WEIGHT_BASE + 12'hC);
+      bench.register_check(WEIGHT_BASE + 12'h8);
+      bench.register_check(TBL_ADDR);
+      bench.register_check(TBL_WDATA_LO);
+      bench.table_idle();
+      run_jobs();
+    end
+    bench.table_read_check(3, OP_NODE_READ, 805);
+    wait_drain(40000);
+  endtask
+
+  // register map, reset values and every ERROR case
+  task automatic test_registers();
+    bit error;
+    bit aborted;
+    logic [31:0] read_data;
+    int waits;
+    logic [63:0] word;
+
+    for (int a = 0; a < 'h60; a += 4) begin
+      bench.register_check(12'(a));
+    end
+    bench.register_write(TBL_ADDR, 32'hFFFF_FFFF);
+    bench.register_write(TBL_WDATA_LO, 32'hA5A5_5A5A);
+    bench.register_write(TBL_WDATA_HI, 32'h0F1E_2D3C);
+    for (int g = 0; g < 8; g++) begin
+      bench.register_write(WEIGHT_BASE + 12'(4 * g), $urandom | 32'hF000_F0F0);
+    end
+    for (int a = 0; a < 'h60; a += 4) begin
+      bench.register_check(12'(a));
+    end
+    bench.register_write(CORE_STATUS, 32'hFFFF_FFFE);
+    bench.register_check(CORE_STATUS);
+    bench.register_write(CORE_STATUS, 32'h0000_0001);
+    bench.register_check(CORE_STATUS);
+
+    // size, alignment, unmapped, read-only, bad operation
+    bench.expect_error(TBL_ADDR, 1'b1, 3'd0, 32'h0000_0011);
+    bench.expect_error(TBL_ADDR, 1'b1, 3'd1, 32'h0000_0022);
+    bench.expect_error(TBL_ADDR, 1'b0, 3'd3, 32'd0);
+    bench.expect_error(WEIGHT_BASE, 1'b1, 3'd0, 32'h0000_0000);
+    bench.expect_error(WEIGHT_BASE + 12'h2, 1'b1, 3'd2, 32'h0000_0000);
+    bench.expect_error(TBL_ADDR + 12'h1, 1'b1, 3'd2, 32'h0000_0000);
+    bench.expect_error(CORE_STATUS + 12'h3, 1'b0, 3'd2, 32'd0);
+    bench.expect_error(12'h060, 1'b0, 3'd2, 32'd0);
+    bench.expect_error(12'h060, 1'b1, 3'd2, 32'd5);
+    bench.expect_error(12'h100, 1'b1, 3'd2, 32'd5);
+    bench.expect_error(12'hFFC, 1'b0, 3'd2, 32'd0);
+    bench.expect_error(TBL_STATUS, 1'b1, 3'd2, 32'd1);
+    bench.expect_error(TBL_RDATA_LO, 1'b1, 3'd2, 32'd1);
+    bench.expect_error(TBL_RDATA_HI, 1'b1, 3'd2, 32'd1);
+    for (int op = 5; op < 8; op++) begin
+      bench.expect_error(TBL_CMD, 1'b1, 3'd2, {25'd0, 3'(op), 1'b0, 3'd1});
+    end
+
+    // BUSY and deselected transfers leave no trace
+    run_jobs();
+    ahb_transfer(TBL_ADDR, 1'b1, 32'h0000_0155, 3'd2, HTRANS_BUSY, error, read_data, waits, aborted);
+    if (error || aborted || waits != 0) begin
+      bench.fail("BUSY transfer not answered with a zero-wait OKAY");
+    end
+    ahb_deselect = 1'b1;
+    ahb_transfer(TBL_WDATA_LO, 1'b1, 32'h1111_2222, 3'd2, HTRANS_NONSEQ, error, read_data, waits, aborted);
+    ahb_deselect = 1'b0;
+    for (int a = 0; a < 'h60; a += 4) begin
+      bench.register_check(12'(a));
+    end
+
+    // table words in two partitions at one address, group address bit 9 ignored
+    for (int p = 0; p < 8; p += 7) begin
+      word = node_word(p, 3, 12'(100 + p), 20'(p));
+      bench.node_write(p, 77, word);
+      word = {16'h1234, 16'h0, 16'(p), 16'hBEEF};
+      bench.stage(12'h200 | 12'd77, word);
+      bench.table_command(p, OP_GROUP_WRITE, 1'b1);
+    end
+    bench.table_idle();
+    run_jobs();
+    for (int p = 0; p < 8; p += 7) begin
+      bench.table_read_check(p, OP_NODE_READ, 77);
+      bench.table_read_check(p, OP_GROUP_READ, 77);
+    end
+    bench.register_check(TBL_STATUS);
+  endtask
+
+  // watchdog
+  initial begin
+    #(800_000.0);
+    $display("BENCH FAIL (watchdog: test %s still running at %0t ns)", bench.test_name, $realtime);
+    $fatal(1, "watchdog");
+  end
+
+  initial begin
+    model = new();
+    bench = new(model);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    ing_valid = 1'b0;
+    ing_desc = '0;
+    egr_credit = '0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", bench.test_name)) begin
+      bench.test_name = "workload";
+    end
+    if (bench.test_name == "arbiter") begin
+      for (int g = 0; g < 8; g++) begin
+        receiver_hold[g] = 1'b1;
+        receiver_buffer[g] = 40;
+      end
+    end
+
+    // both resets, released apart
+    core_reset_request = 24;
+    bench_running = 1'b1;
+    repeat (6) @(posedge hclk);
+    hresetn <= #(SKEW) 1'b1;
+    @(posedge core_rst_n);
+
+    case (bench.test_name)
+      "workload": test_workload();
+      "hop": test_hop();
+      "banks": test_banks();
+      "long": test_long();
+      "arbiter": test_arbiter();
+      "parity": test_parity();
+      "fence": test_fence();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "registers": test_registers();
+      default: bench.fail($sformatf("no test named %s", bench.test_name));
+    endcase
+
+    wait_drain(40000);
+    bench.check_parity_counts();
+    run_jobs();
+    if (model.model_error != "") begin
+      bench.fail(model.model_error);
+    end
+    $display("AHB transfers %0d, descriptors %0d, copies %0d", ahb_finished, ingress_sent,
+             copies_received.sum());
+    $display("FIGURE cycles %0d", cycle);
+    if (bench.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors in test %s)", bench.errors, bench.test_name);
+      $fatal(1, "bench failed");
+    end
+    $finish;
+  end
+
+endmodule
