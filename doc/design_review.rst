@@ -29,7 +29,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - The select (n[9], or w[8:7] for the group table) is registered when
        the macros sample the address and travels with the read's tag. No
        stage is added.
-     - ``+test=rebank``
+     - ``+test=banks``, ``+test=hop``
    * - R2
      - A descriptor looked up with the old head waits at dispatch under
        egress back-pressure while software moves the group to a new list
@@ -47,7 +47,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - The ring has max(64, 4 x WALK_CONTEXTS) slots. The sustained
        workload uses lists of 1 to 16 copies per partition, and the plan
        gives the rate for longer lists.
-     - ``+test=long_lists``, ``+test=workload``
+     - ``+test=long``, ``+test=workload``
    * - R4
      - ``hresetn`` pulses during a table read in the core, and a write
        starts in the first hclk cycle after the reset. The slave takes the
@@ -57,7 +57,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - The core withholds the acknowledge of an operation during which it
        saw the request fall. After its reset the slave holds the request
        low for at least two hclk cycles.
-     - ``+test=hclk_reset``
+     - ``+test=ahb_reset``
    * - R5
      - ``core_rst_n`` pulses between the staging writes of a node and the
        TBL_CMD write. Staging registers on core_clk would be cleared, and

@@ -61,7 +61,8 @@ bits       field
 
 Group entry (16 bits). Bits [15:6] hold the list head (a node number) and
 bits [5:0] the copy count. A count of 0 means that the group has no copy in
-this partition. A group word of the group table holds four entries: group
+this partition. A walk reads exactly ``count`` nodes and does not follow the
+last node's next pointer. A group word of the group table holds four entries: group
 ``G`` is entry ``e = G[1:0]`` of word ``w = G[10:2]``, in word bits
 ``[16e+15:16e]``.
 
@@ -116,8 +117,9 @@ Ingress
 ~~~~~~~
 
 The block owns a 16-entry intake queue. After ``core_rst_n`` is released the
-block returns one ``ing_credit`` pulse for each of the 16 entries, starting
-within 4 cycles, and afterwards one pulse for each entry that it frees. The
+block returns one ``ing_credit`` pulse for each of the 16 entries, the first
+at most 4 cycles after the first rising edge at which ``core_rst_n`` is seen
+high, and afterwards one pulse for each entry that it frees. The
 sender holds a count of credits, starting at 0 with the reset. It may assert
 ``ing_valid`` only while it holds a credit, and each ``ing_valid`` cycle uses
 one. A descriptor sent without a credit is outside this specification.
@@ -127,7 +129,8 @@ ignored.
 
 Descriptors leave the intake queue in arrival order. A multicast descriptor
 leaves when each of the eight partitions can take it; a unicast descriptor
-leaves when the unicast queue of its port group has room. The head of the
+leaves when the unicast queue of its port group has room. Each port group's
+unicast queue holds 8 descriptors. The head of the
 queue blocks those behind it.
 
 Egress
@@ -183,7 +186,7 @@ words (``ahb_hsize`` = 2) on word addresses (``ahb_haddr[1:0]`` = 0). A
 transfer of another size, at an unaligned or unlisted address, a write to a
 read-only register or a write to TBL_CMD while a table operation is busy
 ends with a two-cycle ERROR response and has no other effect. IDLE and BUSY
-transfers get a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are not
+transfers get a zero-wait OKAY. A transfer with ``ahb_hsel`` low is ignored. ``ahb_hburst`` and ``ahb_hprot`` are not
 ports of the block, since every access is answered alike.
 
 Registers marked hclk answer with no wait state. Registers marked core live in
@@ -206,7 +209,7 @@ offset  name              clock  access   reset  fields
 0x018   TBL_RDATA_HI      core   RO       0      [31:0] bits [63:32] of the last word read
 0x01C   CORE_STATUS       core   RW1C     1      [0] core reset seen; write 1 to clear
 0x020   WEIGHT0..7        core   RW       0      [3:0] UNICAST, [11:8] MULTICAST; link g at 0x020 + 4g
-0x040   PARITY_COUNT0..7  core   RW       0      [15:0] bad nodes seen by partition p, at 0x040 + 4p;
+0x040   PARITY_COUNT0..7  core   RW       0      [15:0] bad nodes read by walks of partition p, at 0x040 + 4p;
                                                  stops at 0xFFFF; any write clears it
 ======  ================  =====  =======  =====  =======================================================
 
@@ -235,8 +238,9 @@ operation  name         effect in partition TBL_CMD[2:0]
 =========  ===========  ===============================================================
 
 The node write stores the word as given: software computes the parity bit.
-Table contents are not defined after power-up, so software writes every group
-word of every partition before the first multicast descriptor.
+Table contents are not defined after power-up, so software writes, in every
+partition, the word of each group before that group's first multicast
+descriptor, and every node that its lists reach.
 For group operations TBL_ADDR[9] is ignored.
 
 A descriptor's walk has ended once its last copy has left the partition, or
