@@ -1,0 +1,49 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/mcr_part/part.mk
+include flow/mcr_top/top.mk
+include checks/checks.mk
+
+help:
+	@echo "make ci         the checks that continuous integration runs"
+	@echo "make bench      testbench runs at both levels through sign-off"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+
+# lock, design, testbench and mutants at both levels
+bench: bench-top bench-part
+
+bench-top:
+	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/bench_top
+
+bench-part:
+	$(SIGNOFF) run signoff/mcr_part.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/bench_part
+
+# the top is checked on its synthesized netlist, with views of the placed partition
+top-early: mcr_top-views mcr_top-synth
+	$(MAKE) --no-print-directory mcr_top-early
+
+CI_STEPS ?= bench-top bench-part mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early top-early
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	  if [ $$verdict = FAIL ]; then tail -n 40 build/ci/$$step.log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: help bench bench-top bench-part top-early ci
