@@ -188,8 +188,12 @@ One-copy lists need the most, about 7.2 contexts. Bank conflicts and lookup
 bubbles lengthen some walks, and 12 contexts leave room for them, so 12
 sustain the copy rate at a 4-cycle hop and 16 add margin.
 
-The value is confirmed after the first synthesis with ``WALK_CONTEXTS`` set.
-The table below is filled in from that run's record.
+The value was set after the first synthesis of the partition at 12, 16, 20
+and 24 contexts, with the same settings (slow corner, RVT, LVT and SLVT
+cells, 1.111 ns). The planned 16 gave 18,544 cells, 3,456 under the estimate,
+and 20 came nearest the 22,000-cell estimate, so ``WALK_CONTEXTS`` is 20 and
+the ring has 80 slots. The counts are recorded in runs/ as the first
+synthesis run.
 
 .. list-table::
    :header-rows: 1
@@ -198,15 +202,24 @@ The table below is filled in from that run's record.
    * - WALK_CONTEXTS
      - Synthesized partition cells
      - Run
+   * - 12
+     - 17,366
+     - first synthesis
    * - 16
-     - not yet synthesized
-     - not yet run
+     - 18,544
+     - first synthesis
+   * - 20
+     - 22,380
+     - first synthesis, chosen
+   * - 24
+     - 25,881
+     - first synthesis
 
 Reorder ring and copy rate
 --------------------------
 
 The reorder ring has max(64, 4 x WALK_CONTEXTS) slots, which is 64 at the
-planned 16 contexts. Slots are allocated at dispatch in descriptor order and
+planned 16 contexts and 80 at the chosen 20. Slots are allocated at dispatch in descriptor order and
 freed as copies leave, so copies leave in packet order for every egress port.
 A context keeps its walk's handle and traffic class until the last copy has
 left.
@@ -363,14 +376,19 @@ The partition's core is filled to 52% by cells and macros at the floorplan.
 At a width of 110 um the outline is 110 x 132 = 14,520 um², of which 52% is
 7,550 um². The macros take 12 x 16.72 x 21.6 = 4,334 um², which leaves about
 3,200 um² for cells, about 0.15 um² for each of the 22,000 estimated cells.
-The width is recomputed from the first synthesis's cell area and frozen at
-RTL freeze. Between the macro columns, 110 - 2 x 16.72 = 76.6 um remain for
-logic. All partition ports lie on its south edge, which faces the spine.
+The width is recomputed from the synthesized cell area and frozen at RTL
+freeze. The partition netlist at 20 contexts holds 21,303 cells of 3,627 um²
+(LEF area, 7,961 um² with the macros), so 52% needs a core of 15,309 um². At
+the fixed core height of 129.6 um that is a core 118.37 um wide, and with
+2.16 um margins a die of 122.688 by 133.92 um. Between the macro columns,
+118.37 - 2 x 16.72 = 84.9 um remain for logic. All partition ports lie on its south edge, which faces the spine.
 
-The top is about 580 by 310 um (1.9:1). Its height is two partition rows and
-the spine, 2 x 132 + 40 = 304 um, plus the core margins. Its width is four
-partitions, three channels of at most 12 um and the east column,
-4 x 110 + 3 x 12 + 100 = 576 um, plus the core margins. The top row holds
+The top was planned at about 580 by 310 um (1.9:1) for 110 um partitions.
+Its height is two partition rows and the spine, 2 x 133.92 + 40 = 307.8 um,
+plus the core margins, which gives 312.12 um. Its width is four partitions,
+three channels and the east column, 4 x 122.688 + 3 x 10 + 100.9 = 621.7 um,
+plus the core margins, which gives 626 um (2.0:1). The channels are 10 um,
+under the 12 um limit. The top row holds
 ``u_part0`` to ``u_part3`` from west to east at R0 and the bottom row
 ``u_part4`` to ``u_part7`` at MX, so the pins of all partitions face the
 spine. The channels between partitions are plain and hold only wires and
