@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at the slow
+corner (SS, 0.63 V, 100 C) in functional mode, setup on core_clk unless the
+row says otherwise. Placed figures use ideal clocks and placement parasitics;
+routed figures use extracted parasitics and propagated clocks. The record of
+each run that decided something is linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 10 10 10 10 8 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+   * - `001-first-synthesis <001-first-synthesis.rst>`_
+     - partition
+     - synthesis
+     - estimate only
+     - 
+     - 
+     - 
+     - 
+     - 2,870 to 3,920
+   * - `002-partition-placement <002-partition-placement.rst>`_
+     - partition
+     - detailed placement
+     - +59.7
+     - 0
+     - -6.9
+     - 
+     - 
+     - 3,627 (LEF, at the floorplan)
+   * - `003-top-placement <003-top-placement.rst>`_
+     - top
+     - detailed placement
+     - +112.5
+     - 0
+     - +11.8
+     - 
+     - 
+     - 
