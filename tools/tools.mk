@@ -14,6 +14,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 
+# the tree builder's own bound on clock skew, in ps; without it the builder trades skew for slack
+PNR_CTS_ARGS ?= -max_skew 30
+
 # simulation
 SIM_EXE ?= poppy
 
