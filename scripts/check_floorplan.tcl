@@ -80,7 +80,7 @@ dict for {side roles} {
       set flush [expr {[$box xMax] == [$core xMax]}]
       set orient R0
     }
-    set y [expr {[$core yMin] + $slot * $height}]
+    set y [expr {[$core yMin] + $slot * ($height + round([dict get $settings PART_MACRO_GAP] * $dbu))}]
     result [expr {$flush && [$inst getOrient] eq $orient && [$box yMin] == $y}] \
       "$role at the $side edge, slot $slot from the south, [$inst getOrient] (wanted $orient)"
     incr slot

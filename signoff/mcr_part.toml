@@ -3,7 +3,8 @@ design = "designs/mcr_part.json"
 
 [files]
 synth = "build/mcr_part/synth.v"
-def = "build/mcr_part/placed.def"
+def = "build/mcr_part/final.def"
+gds = "build/mcr_part/final.gds"
 
 [[mode]]
 name = "func"

@@ -82,6 +82,11 @@ proc output_net {inst} {
   return $net
 }
 
+# every scan output gets a buffer of its own, since the port buffers went in
+# before the chains existed
+lassign $::env(SCAN_OUT_BUFFER) buffer_cell buffer_in buffer_out
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+
 set stitched 0
 for {set c 0} {$c < $chain_count} {incr c} {
   set chain [lindex $chains $c]
@@ -98,12 +103,27 @@ for {set c 0} {$c < $chain_count} {incr c} {
     $pin connect $net
     set net [output_net $inst]
   }
-  $output disconnect
-  $output connect $net
+
+  # the port keeps its net, which a tie held low until now; the tie goes,
+  # because a net of the port's name with a driver of its own reads as a
+  # second driver of the port once the layout is written out
+  set port_net [$output getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_out\[$c\]"]
+    $output connect $port_net
+  }
+  foreach tie [lmap iterm [$port_net getITerms] {$iterm getInst}] {
+    odb::dbInst_destroy $tie
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$c"]
+  [$buffer findITerm $buffer_in] connect $net
+  [$buffer findITerm $buffer_out] connect $port_net
+  set pin_box [$output getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + $band}]
+  $buffer setPlacementStatus PLACED
   incr stitched [llength $chain]
   puts "scan stitch: chain $c holds [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
 
-# the ties that held the scan outputs low are left without loads
-eliminate_dead_logic
+global_connect
 puts "scan stitch: $stitched flops in $chain_count chains"

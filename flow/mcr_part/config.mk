@@ -14,6 +14,7 @@ export CORNER = WC
 export SYNTH_NETLIST_FILES = $(project)/build/mcr_part/synth.v
 export SDC_FILE = $(project)/constraints/mcr_part.sdc
 export PART_SDC = $(project)/constraints/mcr_part.sdc
+export PART_HOOKS = $(part_dir)
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
@@ -32,6 +33,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PART_PIN_ROOM = 6
+export PART_MACRO_GAP = 0.096
 
 # power grid
 export PDN_TCL = $(part_dir)/pdn.tcl
@@ -45,4 +47,31 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/common/scan_stitch.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R A Y
 export SKIP_REPORT_METRICS = 1
+
+# corners: repair at both, with the macro's typical view in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# repair margins in ps; the hold margin covers flat timing at the top, which
+# reads hold inside the partition a few ps worse than the partition alone
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# clock tree, with timing repaired afterwards against the port budgets that
+# the tree moves
+export PRE_CTS_TCL = $(part_dir)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(part_dir)/cts.tcl
+export PART_CLOCK_LAYER = M5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(part_dir)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(part_dir)/global_route_report.tcl
+export PART_LAYER_ADJUSTMENT = 0.25
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# the macro ships no layout of its own, so the GDS merge takes it empty
+export GDS_ALLOW_EMPTY = fakeram.*

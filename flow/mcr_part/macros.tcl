@@ -41,7 +41,7 @@ dict for {side roles} $columns {
       place_macro -macro_name [$inst getName] -location [list [expr {$core_east - $width}] $y] -orientation R0 -exact
     }
     $inst setPlacementStatus FIRM
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $::env(PART_MACRO_GAP)}]
   }
 }
 

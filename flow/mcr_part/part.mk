@@ -104,3 +104,86 @@ $(PART_BUILD)/placed.png: $(PART_BUILD)/placed.def
 	  openroad -exit -no_init $(PART_PROJECT)/flow/common/picture.tcl > $(PART_BUILD)/picture.log 2>&1
 
 mcr_part-ci: mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early
+
+.PHONY: mcr_part-cts mcr_part-grt mcr_part-route mcr_part-final mcr_part-views mcr_part-timing \
+  mcr_part-signoff mcr_part-final-picture
+
+# stages from the clock tree on, each from the database that the one before it saved
+PART_CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS)
+PART_LATE_FLOW = $(PART_FLOW) CTS_ARGS='$(PART_CTS_ARGS)'
+PART_STAGE_REPORTS := $(PART_BUILD)/reports/asap7/mcr_part/base
+
+# clock tree, then timing repair against the budgets that the tree moves
+mcr_part-cts: $(PART_BUILD)/cts.def
+$(PART_BUILD)/cts.def: $(PART_BUILD)/placed.def $(addprefix $(PART_DIR)/,cts_setup.tcl cts.tcl report.tcl)
+	rm -f $(PART_RESULTS)/[4-6]_* $(PART_RESULTS)/route.guide
+	$(PART_TIMED) cts $(PART_LATE_FLOW) do-cts
+	$(PART_STAGE) STAGE_DB=$(PART_RESULTS)/4_cts.odb STAGE_VIEW=$(PART_BUILD)/cts \
+	  STAGE_LAYOUT_PORTS='scan_out*' $(PNR_RUN) $(PART_PROJECT)/flow/common/write_views.tcl > $(PART_BUILD)/cts_views.log 2>&1
+	head -12 $(PART_STAGE_REPORTS)/4_cts_summary.txt
+
+# global routing with repair; detailed routing starts only from a clean one
+mcr_part-grt: $(PART_RESULTS)/5_1_grt.odb
+$(PART_RESULTS)/5_1_grt.odb: $(PART_BUILD)/cts.def $(addprefix $(PART_DIR)/,global_route.tcl global_route_report.tcl)
+	rm -f $(PART_RESULTS)/5_* $(PART_RESULTS)/6_* $(PART_RESULTS)/route.guide
+	$(PART_TIMED) grt $(PART_LATE_FLOW) do-grt
+	head -12 $(PART_STAGE_REPORTS)/5_1_grt_summary.txt
+	grep -h '^Total' $(PART_BUILD)/logs/asap7/mcr_part/base/5_1_grt.log | tail -1
+	grep -h '^Total' $(PART_BUILD)/logs/asap7/mcr_part/base/5_1_grt.log | tail -1 | awk '{ exit $$NF != 0 }' \
+	  || (echo "global route overflows"; exit 1)
+
+# detailed routing and filler cells
+mcr_part-route: $(PART_BUILD)/route.def
+$(PART_BUILD)/route.def: $(PART_RESULTS)/5_1_grt.odb
+	rm -f $(PART_RESULTS)/5_[23]_* $(PART_RESULTS)/5_route.* $(PART_RESULTS)/6_*
+	$(PART_TIMED) route $(PART_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PART_STAGE) STAGE_DB=$(PART_RESULTS)/5_route.odb STAGE_VIEW=$(PART_BUILD)/route \
+	  STAGE_LAYOUT_PORTS='scan_out*' $(PNR_RUN) $(PART_PROJECT)/flow/common/write_views.tcl > $(PART_BUILD)/route_views.log 2>&1
+	grep -h 'violations' $(PART_BUILD)/logs/asap7/mcr_part/base/5_2_route.log | tail -2
+
+# final database, DEF, netlist, parasitics and GDS
+mcr_part-final: $(PART_BUILD)/final.gds
+$(PART_BUILD)/final.gds: $(PART_BUILD)/route.def
+	rm -f $(PART_RESULTS)/6_*
+	$(PART_TIMED) final $(PART_LATE_FLOW) do-finish
+	$(PART_TIMED) gds $(PART_LATE_FLOW) do-gds
+	cp $(PART_RESULTS)/6_final.odb $(PART_BUILD)/final.odb
+	cp $(PART_RESULTS)/6_final.def $(PART_BUILD)/final.def
+	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v
+	cp $(PART_RESULTS)/6_final.spef $(PART_BUILD)/final.spef
+	cp $(PART_RESULTS)/6_final.gds $@
+	sh $(PART_PROJECT)/scripts/check_withdrawn.sh $(PART_BUILD)/final.def $(PART_BUILD)/final.v
+
+# timing of the final database at both corners with its extracted parasitics,
+# one session for each mode
+mcr_part-timing: $(PART_BUILD)/final_timing_func.txt $(PART_BUILD)/final_timing_shift.txt
+$(PART_BUILD)/final_timing_%.txt: $(PART_BUILD)/final.gds $(PART_DIR)/final_timing.tcl $(PART_SDC)
+	$(PART_STAGE) STAGE_DB=$(PART_BUILD)/final.odb STAGE_SPEF=$(PART_BUILD)/final.spef \
+	  STAGE_SDC=$(PART_SDC) SIGNOFF_MODE=$* STAGE_REPORT=$@ \
+	  $(PART_TIMED) timing_$* $(PNR_RUN) $(PART_DIR)/final_timing.tcl > $(PART_BUILD)/final_timing_$*.log 2>&1
+	head -16 $@
+
+# abstract and one timing view a corner, each corner in its own session so that
+# every view keeps its own clock-to-output, from constraints without the driving
+# cell, which the model would count into every arc
+PART_VIEWS := $(PART_BUILD)/views
+mcr_part-views: $(PART_VIEWS)/mcr_part.lef $(foreach corner,ss tt ff,$(PART_VIEWS)/mcr_part_$(corner).lib)
+$(PART_VIEWS)/mcr_part_views.sdc: $(PART_SDC)
+	mkdir -p $(PART_VIEWS)
+	grep -v set_driving_cell $< > $@
+$(PART_VIEWS)/mcr_part_%.lib: $(PART_BUILD)/final.gds $(PART_VIEWS)/mcr_part_views.sdc $(PART_DIR)/views.tcl
+	$(PART_STAGE) STAGE_DB=$(PART_BUILD)/final.odb STAGE_SPEF=$(PART_BUILD)/final.spef \
+	  STAGE_SDC=$(PART_VIEWS)/mcr_part_views.sdc STAGE_CORNER=$* STAGE_OUT=$(PART_VIEWS) \
+	  $(PART_TIMED) views_$* $(PNR_RUN) $(PART_DIR)/views.tcl > $(PART_VIEWS)/views_$*.log 2>&1
+$(PART_VIEWS)/mcr_part.lef: $(PART_VIEWS)/mcr_part_ss.lib
+
+# a picture of the routed partition
+mcr_part-final-picture: $(PART_BUILD)/final.png
+$(PART_BUILD)/final.png: $(PART_BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PART_KIT) STAGE_DEF=$(PART_BUILD)/final.def STAGE_VT="$(PART_VT)" \
+	  STAGE_MACROS="$(PART_MACROS)" STAGE_PICTURE=$@ \
+	  openroad -exit -no_init $(PART_PROJECT)/flow/common/picture.tcl > $(PART_BUILD)/final_picture.log 2>&1
+
+# sign-off on the final database
+mcr_part-signoff: $(PART_BUILD)/final.gds
+	cd $(PART_PROJECT) && $(PART_TIMED) signoff $(SIGNOFF) run signoff/mcr_part.toml -j $(PNR_THREADS)
