@@ -15,14 +15,14 @@ help:
 	@echo "make bench      testbench runs at both levels through sign-off"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
 
-# lock, design, testbench and mutants at both levels
+# lock, design, testbench, coverage and mutants at both levels
 bench: bench-top bench-part
 
 bench-top:
-	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/bench_top
+	$(SIGNOFF) run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/bench_top
 
 bench-part:
-	$(SIGNOFF) run signoff/mcr_part.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/bench_part
+	$(SIGNOFF) run signoff/mcr_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/bench_part
 
 # the top is checked on its synthesized netlist, with views of the placed partition
 top-early: mcr_top-views mcr_top-synth

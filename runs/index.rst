@@ -47,3 +47,21 @@ each run that decided something is linked in the first column.
      - 
      - 
      - 
+   * - `004-partition-route <004-partition-route.rst>`_
+     - partition
+     - routed, GDS
+     - +79.2
+     - 0
+     - +38.5 (SS), +14.0 (FF)
+     - 0
+     - 0
+     - 4,712
+   * - `005-partition-signoff <005-partition-signoff.rst>`_
+     - partition
+     - sign-off, PASS
+     - +79.2
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 4,712
