@@ -24,6 +24,17 @@ bench-top:
 bench-part:
 	$(SIGNOFF) run signoff/mcr_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/bench_part
 
+# every level from a clean checkout to GDS, then sign-off and the project's own
+# checks; each level runs in a make of its own, because the top takes the
+# partition's hand-off files as it starts
+signoff:
+	$(MAKE) --no-print-directory mcr_part-final mcr_part-views mcr_part-final-picture
+	$(MAKE) --no-print-directory mcr_part-signoff
+	$(MAKE) --no-print-directory mcr_top-final
+	$(MAKE) --no-print-directory mcr_top-signoff
+	$(MAKE) --no-print-directory mcr_top-flat
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final
+
 # the top is checked on its synthesized netlist, with views of the placed partition
 top-early: mcr_top-views mcr_top-synth
 	$(MAKE) --no-print-directory mcr_top-early
@@ -46,4 +57,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: help bench bench-top bench-part top-early ci
+.PHONY: help bench bench-top bench-part signoff top-early ci

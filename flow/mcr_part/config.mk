@@ -22,6 +22,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # floorplan: outline, pins, scan flops
 export PART_UTILIZATION = 0.52
+# core width frozen at RTL freeze (52% of the frozen netlist's cells and
+# macros); the floorplan check flags a netlist that no longer fits it
+export PART_CORE_WIDTH = 118.368
 export PRE_FLOORPLAN_TCL = $(part_dir)/outline.tcl
 export FOOTPRINT_TCL = $(part_dir)/pins.tcl
 export POST_FLOORPLAN_TCL = $(project)/flow/common/scan_swap.tcl

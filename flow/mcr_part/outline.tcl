@@ -23,6 +23,9 @@ set core_width [expr {$area / $utilization / $stack_height}]
 set step 0.432
 set margin 2.16
 set core_width [expr {ceil($core_width / $step) * $step}]
+if {[info exists ::env(PART_CORE_WIDTH)]} {
+  set core_width $::env(PART_CORE_WIDTH)
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$stack_height + 2 * $margin}]
 
