@@ -28,7 +28,8 @@ export MACRO_PLACEMENT_TCL = $(TOP_DIR)/partitions.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/swap.tcl
 export MACRO_ROWS_HALO_X = 0.54
-export MACRO_ROWS_HALO_Y = 0.54
+# rows stop 3.24 um short of the partitions' pin edges, where every partition port turns from M5 onto M4
+export MACRO_ROWS_HALO_Y = 3.24
 export PDN_TCL = $(TOP_DIR)/grid.tcl
 
 # routing layers
@@ -37,6 +38,28 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
+
+# clock tree, balanced to the partitions' clock latency from their views, with timing repair after the
+# constraints are read again with the tree in place
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL = $(TOP_DIR)/tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/tree_repair.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export SKIP_PIN_SWAP = 1
+
+# routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_final.tcl
+
+# final: the partitions' own layout is merged into the stream, and the kit's memories have none
+export TOP_PART_GDS ?= $(TOP_PROJECT)/build/mcr_top/partition/final.gds
+export ADDITIONAL_GDS = $(TOP_PART_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_setup.tcl

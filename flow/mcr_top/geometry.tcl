@@ -14,8 +14,23 @@ set master [[$block findInst u_part0] getMaster]
 set part_width [expr {[$master getWidth] / double($dbu)}]
 set part_height [expr {[$master getHeight] / double($dbu)}]
 
+# the column pitch is a whole number of sites and of M5 tracks, so that the partitions' pins, which lie on
+# their own M5 tracks, fall on the top's tracks in every column
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set site_dbu [$site getWidth]
+set track_dbu [[[ord::get_db_tech] findLayer M5] getPitch]
+set column_grid [expr {$site_dbu * $track_dbu / [gcd $site_dbu $track_dbu] / double($dbu)}]
+if {[$core xMin] % $track_dbu} {
+  error "core edge at $core_left um is off the M5 tracks"
+}
+
 # two rows of four, flush with the core's north and south edges, so that no short rows lie outside them
-set column_pitch [expr {round(($part_width + $::env(TOP_CHANNEL)) / $site_width) * $site_width}]
+set column_pitch [expr {round(($part_width + $::env(TOP_CHANNEL)) / $column_grid) * $column_grid}]
 set channel [expr {$column_pitch - $part_width}]
 set north_y [expr {$core_bottom + floor(($core_top - $part_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
 set south_y $core_bottom

@@ -19,9 +19,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# partitions, fed from M7 straps across their M6 pins
+# partitions, fed from M7 straps across their M6 pins. The straps stand at half the core grid's pitch, so that
+# no point of a partition's M6 pins lies more than 2.7 um from a strap of its net. The few signals that cross a
+# partition take the M7 tracks between them.
 define_pdn_grid -name partition -macro -cells mcr_part -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8}
 

@@ -6,6 +6,10 @@ foreach vt $::env(TOP_VT) {
 read_lef $kit/lef/mcr_part.lef
 read_def $::env(TOP_DEF)
 
-# cells and partitions, without the grid
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Shape Types/Routing/*} false} -display_option {Instances/Physical/* false} $::env(TOP_PICTURE)
+# cells and partitions without the grid, and the signal wires once routed
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false}]
+if {![info exists ::env(TOP_ROUTED)]} {
+  lappend options -display_option {{Shape Types/Routing/*} false}
+}
+save_image -resolution 0.25 {*}$options $::env(TOP_PICTURE)
