@@ -124,7 +124,7 @@ $(TOP_BUILD)/views/mcr_part.lef: $(TOP_BUILD)/views/mcr_part_ss.lib
 
 # sign-off's constraint and tap checks, on the placed DEF once there is one
 mcr_top-early:
-	cd $(TOP_PROJECT) && $(TOP_TIMED) top_early $(SIGNOFF) run signoff/mcr_top.toml --early -D partition=$(TOP_VIEWS) \
+	cd $(TOP_PROJECT) && $(TOP_TIMED) top_early $(SIGNOFF) run signoff/mcr_top.toml -D partition=$(TOP_VIEWS) --early \
 	  $(if $(wildcard $(TOP_BUILD)/placed.def),$(TOP_BUILD)/placed.def,$(TOP_BUILD)/synth.v)
 
 # clock tree, then repair with the constraints read again on the built tree
