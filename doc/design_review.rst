@@ -82,7 +82,9 @@ Testbench runs are named by their plusarg (``+test=NAME``).
        304 um against the 290 um first planned. The spine cannot shrink,
        because it carries about 800 east-west wires.
      - medium
-     - The top is about 580 by 310 um, with a 100 um east column.
+     - The top is about 580 by 310 um, with a 100 um east column. With the
+       partition outline derived from its netlist (122.688 by 133.92 um) the
+       top became 626 by 312.12 um, with 10 um channels.
      - the floorplan check, the top's first global route
    * - R8
      - The macro's Liberty charges 1.345 pJ per clock edge, 2.4 mW for an

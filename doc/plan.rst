@@ -528,6 +528,24 @@ about 1,200 more (39 x 5, 8 x 65 and 8 x 65). Its own count will probably
 exceed the estimate and must stay within the ceiling. Counts are corrected
 after the first synthesis, never padded or cut.
 
+The first syntheses gave 21,303 cells for the partition at 20 walk contexts
+(6,184 flops) and 23,302 for the top's own logic (12,254 flops), so the block
+holds 8 x 21,303 + 23,302 = 193,726 synthesized cells and 96 macros. The
+top's own count is above its estimate because of its queues, as expected, and
+within its ceiling.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 17e34bb, the last change under ``rtl/``. The
+partition outline is frozen with it and typed into the partition's flow
+settings: a die of 122.688 by 133.92 um and a core of 118.368 by 130.14 um
+at (2.16, 2.16). The core width is the one that 52% utilization of the frozen
+netlist's cells and macros gave (7,961 um² on a core 129.6 um high, rounded up
+to whole sites). The core height is six macros and five gaps of 0.096 um
+between them, rounded up to whole rows. A later RTL change needs a reason
+from a report, a review finding or a failing test.
+
 Checks of the targets
 ---------------------
 

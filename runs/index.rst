@@ -65,3 +65,12 @@ each run that decided something is linked in the first column.
      - 0
      - 0
      - 4,712
+   * - `006-top-route <006-top-route.rst>`_
+     - top
+     - routed, GDS
+     - +37.2
+     - 0
+     - +31.7 (SS), +5.95 (FF)
+     - 0
+     - 0
+     - 7,357
