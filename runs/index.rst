@@ -74,3 +74,12 @@ each run that decided something is linked in the first column.
      - 0
      - 0
      - 7,357
+   * - `007-clean-rebuild <007-clean-rebuild.rst>`_
+     - partition
+     - routed, GDS
+     - as 005 (same DEF)
+     - as 005
+     - as 005
+     - as 005
+     - as 005
+     - as 005
