@@ -83,3 +83,12 @@ each run that decided something is linked in the first column.
      - as 005
      - as 005
      - as 005
+   * - `008-top-signoff-groups <008-top-signoff-groups.rst>`_
+     - top
+     - sign-off by groups, DRC open
+     - +37.2
+     - 0
+     - +5.95 (FF)
+     - 0
+     - 0
+     - 7,357

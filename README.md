@@ -72,14 +72,14 @@ Closed:
 
 Not closed:
 
-- `mcr_top` is not signed off. On its final layout, sign-off's timing, layout
-  (with IR), logic and levels groups pass (run 006). A whole run on the
-  layout before the last grid change passed every check that finished but
-  the drop on VSS, which the grid change then fixed. DRC at the top did not
-  finish: it covered 105 of 404 windows in 59 minutes, and the markers seen
-  there (among them M4.S.5 and M5.S.5) have not yet been judged against a
-  stock block's. The top has no row in `runs/signoff.csv` yet. Both stand in
-  `signoff/pending`.
+- `mcr_top` is not signed off. On its final layout every sign-off group
+  but DRC passes, run by groups (runs 006 and 008): timing, layout with IR,
+  logic, LVS, gate-level simulation, bench, coverage, mutants, goals and
+  levels. DRC at the top did not finish: on the layout before the last grid
+  change it covered 105 of 404 windows in 59 minutes, and the markers seen
+  there (among them 1,882 of M4.S.5 and 326 of M5.S.5) have not yet been
+  judged against a stock block's. With no whole run, the top has no row in
+  `runs/signoff.csv`. Both stand in `signoff/pending`.
 - `make signoff` has not been run as one command from a clean checkout. Its
   stages were run one by one in the working tree, and the partition's flow,
   rebuilt from a clean checkout, gave the same DEF and netlist as the
@@ -87,9 +87,12 @@ Not closed:
 
 Open:
 
-- Two mutants of the partition survive within the bar and still need a better
-  test: bit 11 of bank 1's arbiter request stuck at 1, and bit 2 of the fence
-  target inverted.
+- Mutants survive within the bar and still need better tests. In the
+  partition's run: bit 11 of bank 1's arbiter request stuck at 1, and bit 2
+  of the fence target inverted. In the top's run: a clock gate's reset term
+  stuck at 0 (two draws, a ring slot and an intake entry), a dispatcher
+  descriptor credit stuck at 0, a read-abort bit stuck at 0, and one
+  partition's `desc_credit` inverted.
 - The testbench drives the core inputs at the clock edge. With them driven
   0.1 ns after the edge, walks produced no copies in one simulator while the
   four-state simulator passed; the cause was not found, and gate-level runs
