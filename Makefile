@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 SIGNOFF ?= signoff
+# cores for a whole sign-off run, and extra options such as --record
+SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/mcr_part/part.mk

@@ -12,6 +12,9 @@ PART_RTL ?= $(filter-out $(wildcard $(PART_PROJECT)/rtl/mcr_top*.sv),$(wildcard 
 PART_VT := RVT LVT SLVT
 PART_MACROS := fakeram7_128x64
 SIGNOFF ?= signoff
+# cores for a whole sign-off run, and extra options such as --record
+SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
 
 # the source list as a file, so that a changed list synthesizes again
 PART_RTL_LIST := $(PART_BUILD)/rtl.list
@@ -186,4 +189,4 @@ $(PART_BUILD)/final.png: $(PART_BUILD)/final.gds
 
 # sign-off on the final database
 mcr_part-signoff: $(PART_BUILD)/final.gds
-	cd $(PART_PROJECT) && $(PART_TIMED) signoff $(SIGNOFF) run signoff/mcr_part.toml -j $(PNR_THREADS)
+	cd $(PART_PROJECT) && $(PART_TIMED) signoff $(SIGNOFF) run signoff/mcr_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -4,6 +4,9 @@ ifndef TOOLS_DIR
 include $(TOP_PROJECT)/tools/tools.mk
 endif
 SIGNOFF ?= signoff
+# cores for a whole sign-off run, and extra options such as --record
+SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
 
 TOP_BUILD := $(TOP_PROJECT)/build/mcr_top
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/mcr_top/base
@@ -170,7 +173,7 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def
 
 # sign-off of the routed top, with the partition's routed views
 mcr_top-signoff: $(TOP_BUILD)/final.def
-	cd $(TOP_PROJECT) && $(TOP_TIMED) top_signoff $(SIGNOFF) run signoff/mcr_top.toml -j 6
+	cd $(TOP_PROJECT) && $(TOP_TIMED) top_signoff $(SIGNOFF) run signoff/mcr_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # both levels timed flat, each partition copy with its own parasitics
 TOP_FLAT := $(TOP_BUILD)/flat
