@@ -43,7 +43,9 @@ $(PART_BUILD)/synth.v: $(PART_RTL) $(PART_RTL_LIST) $(PART_SDC) $(TOOLS_DIR)/syn
 	cat $(PART_BUILD)/synth_count.txt
 
 # the stock flow from the netlist on, which it must not synthesize again; it
-# does not see the hooks as prerequisites, so each stage starts from its inputs
+# does not see the hooks as prerequisites, so each stage starts from its inputs.
+# Its database of the netlist is removed with the floorplan, because -o keeps
+# a new netlist from remaking it.
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(PART_BUILD) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
@@ -63,7 +65,7 @@ PART_FLOORPLAN_HOOKS := $(addprefix $(PART_DIR)/,config.mk outline.tcl pins.tcl 
 PART_PLACE_HOOKS := $(addprefix $(PART_PROJECT)/flow/common/,scan_stitch.tcl load_stage.tcl write_views.tcl check_stage.tcl)
 
 $(PART_BUILD)/floorplan.def: $(PART_RESULTS)/1_2_yosys.v $(PART_FLOORPLAN_HOOKS)
-	rm -f $(PART_RESULTS)/[2-6]_*
+	rm -f $(PART_RESULTS)/1_synth.* $(PART_RESULTS)/[2-6]_*
 	$(PART_TIMED) floorplan $(PART_FLOW) floorplan
 	$(PART_STAGE) STAGE_DB=$(PART_RESULTS)/2_floorplan.odb STAGE_VIEW=$(PART_BUILD)/floorplan \
 	  STAGE_LAYOUT_PORTS= $(PNR_RUN) $(PART_PROJECT)/flow/common/write_views.tcl > $(PART_BUILD)/floorplan_views.log 2>&1

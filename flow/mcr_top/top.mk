@@ -43,7 +43,9 @@ TOP_TIMED = $(TOP_PROJECT)/scripts/timed.sh $(TOP_BUILD)/times.txt
 $(TOP_BUILD)/%: PNR_THREADS = $(TOP_THREADS)
 TOP_PNR = $(PNR_RUN)
 
-# the stock flow from the netlist on, which it must not synthesize again
+# the stock flow from the netlist on, which it must not synthesize again; -o keeps
+# a new netlist from remaking the flow's own database of it, so the floorplan
+# removes that
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=base \
   PLATFORM_DIR=$(TOP_KIT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
@@ -85,6 +87,7 @@ mcr_top-floorplan: $(TOP_BUILD)/floorplan.def
 TOP_PLACE_HOOKS := $(addprefix $(TOP_DIR)/,config.mk geometry.tcl partitions.tcl pins.tcl swap.tcl grid.tcl \
   scan_stitch.tcl repair.tcl report.tcl) $(wildcard $(TOP_PROJECT)/flow/common/*.tcl)
 $(TOP_BUILD)/floorplan.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_HOOKS)
+	rm -f $(TOP_RESULTS)/1_synth.*
 	$(TOP_FLOW) clean_floorplan
 	$(TOP_TIMED) top_floorplan $(TOP_FLOW) floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
