@@ -1,5 +1,5 @@
 module mcr_part #(
-  parameter int WALK_CONTEXTS = 20
+  parameter int WALK_CONTEXTS = 18
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -34,6 +34,7 @@ module mcr_part #(
   localparam int RING_SLOTS = (4 * WALK_CONTEXTS > 64) ? 4 * WALK_CONTEXTS : 64;
   localparam int SLOT_BITS = $clog2(RING_SLOTS);
   localparam int CONTEXT_BITS = $clog2(WALK_CONTEXTS);
+  localparam int WALK_RECORDS = 32;
   localparam int FENCE_BITS = 6;
   localparam int SLOT_GROUPS = 1 << (SLOT_BITS - 3);
   localparam int PENDING_BITS = $clog2(WALK_CONTEXTS + 8);
@@ -213,6 +214,7 @@ module mcr_part #(
   mcr_part_walk #(
     .WALK_CONTEXTS (WALK_CONTEXTS),
     .CONTEXT_BITS  (CONTEXT_BITS),
+    .WALK_RECORDS  (WALK_RECORDS),
     .RING_SLOTS    (RING_SLOTS),
     .SLOT_BITS     (SLOT_BITS),
     .FENCE_BITS    (FENCE_BITS)

@@ -1,6 +1,7 @@
 module mcr_part_walk #(
   parameter int WALK_CONTEXTS = 16,
   parameter int CONTEXT_BITS = 4,
+  parameter int WALK_RECORDS = 32,
   parameter int RING_SLOTS = 64,
   parameter int SLOT_BITS = 6,
   parameter int FENCE_BITS = 6
@@ -37,33 +38,50 @@ module mcr_part_walk #(
   output logic [FENCE_BITS-1:0]                    retired_count
 );
 
-  localparam int FLIGHT_BITS = $clog2(WALK_CONTEXTS + 1);
+  localparam int RECORD_BITS = $clog2(WALK_RECORDS);
+  localparam int HELD_BITS = $clog2(WALK_RECORDS + 1);
   localparam int FREE_BITS = SLOT_BITS + 1;
 
   logic [FREE_BITS-1:0]      ring_free;
   logic [SLOT_BITS-1:0]      alloc_slot;
   logic [SLOT_BITS-1:0]      alloc_end;
   logic [FREE_BITS-1:0]      alloc_sum;
-  logic [FLIGHT_BITS-1:0]    in_flight;
+  logic [HELD_BITS-1:0]      records_held;
+  logic                      record_free;
+  logic [RECORD_BITS-1:0]    record_tail;
+  logic [RECORD_BITS-1:0]    record_head;
   logic                      retire_seen;
   logic [CONTEXT_BITS-1:0]   dispatch_context;
-  logic [CONTEXT_BITS-1:0]   retire_context;
 
+  logic [WALK_CONTEXTS-1:0]  busy;
   logic                      context_free;
   logic [WALK_CONTEXTS-1:0]  start_here;
   logic [WALK_CONTEXTS-1:0]  load_here;
   logic [WALK_CONTEXTS-1:0]  step_here;
   logic [WALK_CONTEXTS-1:0]  walk_goes_on;
+  logic [WALK_CONTEXTS-1:0]  walk_ends;
   logic [WALK_CONTEXTS-1:0][9:0]            step_node;
   logic [WALK_CONTEXTS-1:0][SLOT_BITS-1:0]  step_slot;
   logic [WALK_CONTEXTS-1:0][3:0]            hit;
 
-  logic [WALK_CONTEXTS-1:0][23:0] context_handle;
-  logic [WALK_CONTEXTS-1:0][2:0]  context_tc;
+  logic [WALK_RECORDS-1:0]                  record_load;
+  logic [WALK_RECORDS-1:0][23:0]            record_handle;
+  logic [WALK_RECORDS-1:0][2:0]             record_tc;
+  logic [WALK_RECORDS-1:0][SLOT_BITS-1:0]   record_end;
 
-  // dispatch in descriptor order
-  assign context_free = in_flight != FLIGHT_BITS'(WALK_CONTEXTS);
-  assign dispatch_accept = dispatch_valid & context_free & (FREE_BITS'(dispatch_count) <= ring_free);
+  // a walk needs a free context, a free record and its ring slots
+  always_comb begin
+    dispatch_context = '0;
+    for (int c = WALK_CONTEXTS - 1; c >= 0; c--) begin
+      if (!busy[c]) begin
+        dispatch_context = CONTEXT_BITS'(c);
+      end
+    end
+  end
+
+  assign context_free = ~&busy;
+  assign record_free = records_held != HELD_BITS'(WALK_RECORDS);
+  assign dispatch_accept = dispatch_valid & context_free & record_free & (FREE_BITS'(dispatch_count) <= ring_free);
 
   assign alloc_sum = FREE_BITS'(alloc_slot) + FREE_BITS'(dispatch_count);
   assign alloc_end = (alloc_sum >= FREE_BITS'(RING_SLOTS)) ? SLOT_BITS'(alloc_sum - FREE_BITS'(RING_SLOTS)) : SLOT_BITS'(alloc_sum);
@@ -81,26 +99,53 @@ module mcr_part_walk #(
     end
   end
 
-  // contexts are taken and freed in descriptor order
+  // a context is free again once its last node has been read, and a record once its last copy has left
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= '0;
+      busy <= '0;
+      records_held <= '0;
       retire_seen <= 1'b0;
-      dispatch_context <= '0;
-      retire_context <= '0;
+      record_tail <= '0;
+      record_head <= '0;
       retired_count <= '0;
     end else begin
+      busy <= (busy & ~walk_ends) | start_here;
       retire_seen <= walk_retire;
-      in_flight <= in_flight + FLIGHT_BITS'(dispatch_accept) - FLIGHT_BITS'(retire_seen);
+      records_held <= records_held + HELD_BITS'(dispatch_accept) - HELD_BITS'(retire_seen);
       if (dispatch_accept) begin
-        dispatch_context <= (dispatch_context == CONTEXT_BITS'(WALK_CONTEXTS - 1)) ? '0 : dispatch_context + 1'b1;
+        record_tail <= (record_tail == RECORD_BITS'(WALK_RECORDS - 1)) ? '0 : record_tail + 1'b1;
       end
       if (walk_retire) begin
-        retire_context <= (retire_context == CONTEXT_BITS'(WALK_CONTEXTS - 1)) ? '0 : retire_context + 1'b1;
+        record_head <= (record_head == RECORD_BITS'(WALK_RECORDS - 1)) ? '0 : record_head + 1'b1;
         retired_count <= retired_count + 1'b1;
       end
     end
   end
+
+  // handle, class and last slot of each walk, in descriptor order
+  for (genvar r = 0; r < WALK_RECORDS; r++) begin : g_record
+    logic record_clk;
+
+    assign record_load[r] = dispatch_valid & record_free & (record_tail == RECORD_BITS'(r));
+
+    mcr_clock_gate u_record_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (record_load[r]),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_handle[r] <= dispatch_handle;
+      record_tc[r] <= dispatch_tc;
+      record_end[r] <= alloc_end;
+    end
+  end
+
+  assign head_handle = record_handle[record_head];
+  assign head_tc = record_tc[record_head];
+  assign head_end = record_end[record_head];
 
   // h3 words back to their contexts
   always_comb begin
@@ -117,14 +162,13 @@ module mcr_part_walk #(
       start_here[c] = dispatch_accept & (dispatch_context == CONTEXT_BITS'(c));
       load_here[c] = dispatch_valid & context_free & (dispatch_context == CONTEXT_BITS'(c));
       step_here[c] = |hit[c];
+      walk_ends[c] = step_here[c] & ~walk_goes_on[c];
     end
   end
 
   for (genvar c = 0; c < WALK_CONTEXTS; c++) begin : g_context
     logic                 start_clk;
     logic                 step_clk;
-    logic [23:0]          handle;
-    logic [2:0]           tc;
     logic [SLOT_BITS-1:0] slot;
     logic [SLOT_BITS-1:0] end_slot;
     logic [7:0]           node;
@@ -155,13 +199,9 @@ module mcr_part_walk #(
     );
 
     always_ff @(posedge start_clk) begin
-      handle <= dispatch_handle;
-      tc <= dispatch_tc;
       end_slot <= alloc_end;
     end
 
-    assign context_handle[c] = handle;
-    assign context_tc[c] = tc;
     assign context_end[c] = end_slot;
 
     // node and slot, written at dispatch and at every hop
@@ -180,20 +220,6 @@ module mcr_part_walk #(
 
     assign request_node[c] = node;
     assign context_slot[c] = slot;
-  end
-
-  // oldest walk, whose copies are at the ring head
-  always_comb begin
-    head_handle = '0;
-    head_tc = '0;
-    head_end = '0;
-    for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      if (retire_context == CONTEXT_BITS'(c)) begin
-        head_handle = context_handle[c];
-        head_tc = context_tc[c];
-        head_end = context_end[c];
-      end
-    end
   end
 
 endmodule
