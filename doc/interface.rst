@@ -117,9 +117,11 @@ Ingress
 ~~~~~~~
 
 The block owns a 16-entry intake queue. After ``core_rst_n`` is released the
-block returns one ``ing_credit`` pulse for each of the 16 entries, the first
-at most 4 cycles after the first rising edge at which ``core_rst_n`` is seen
-high, and afterwards one pulse for each entry that it frees. The
+block returns one ``ing_credit`` pulse for each of the 16 entries, and
+afterwards one pulse for each entry that it frees. The first pulse is driven
+in the cycle after the eighth rising edge that follows the first edge at
+which ``core_rst_n`` is seen high, so that a sender whose reset ends later
+than the block's still counts it (see Resets). The
 sender holds a count of credits, starting at 0 with the reset. It may assert
 ``ing_valid`` only while it holds a credit, and each ``ing_valid`` cycle uses
 one. A descriptor sent without a credit is outside this specification.
@@ -140,7 +142,10 @@ Link g carries the copies for port group g. The block sends on link g only
 while it holds a credit for it: it starts with none after ``core_rst_n``, and
 each ``egr_credit[g]`` pulse adds one, up to 63 outstanding. The receiver,
 reset with ``core_rst_n``, returns one pulse for each entry of its buffer
-after the reset and one for each entry that it frees. Each ``egr_valid[g]``
+after the reset and one for each entry that it frees. The block counts every
+pulse that it samples from the second rising edge at which it sees
+``core_rst_n`` high. The receiver must not drive its first pulse earlier than
+8 cycles after the first edge at which it sees ``core_rst_n`` high. Each ``egr_valid[g]``
 cycle uses one credit. ``egr_data`` bits of a link are defined only while its
 ``egr_valid`` bit is 1.
 
@@ -167,14 +172,17 @@ A turn ends, whether or not the link holds a credit, in any cycle in which its
 own source is empty and the other waits. After ``core_rst_n`` the first turn
 is a unicast turn. A weight written during a turn applies to its remaining
 grants: a turn that has already granted at least the new number ends with its
-next grant.
+next grant. Both weights are 0 after ``core_rst_n``, so until software writes
+them the link alternates single unicast and multicast copies, and traffic
+flows from the reset on.
 
 Multicast throughput: with lists of 1 to 16 copies per partition, nodes
 spread across the four banks, one descriptor offered each cycle and no
 egress back-pressure, each partition sends at least 0.9 copies per cycle on
-average. Longer lists run at a lower rate, set by the reorder ring, which
-holds max(64, 4 x WALK_CONTEXTS) copies per partition (64 with the planned 16
-walk contexts).
+average. This holds for any mix of such lists, for example one 16-copy list
+followed by fifteen 1-copy lists, over and over. Longer lists run at a lower
+rate, set by the reorder ring, which holds max(64, 4 x WALK_CONTEXTS) copies
+per partition.
 
 Hop latency: a walk with no competing walk sends its copies 4 cycles apart.
 
@@ -221,9 +229,12 @@ Table operations
 Software stages the address and the data in the hclk registers, then writes
 TBL_CMD. The write of TBL_CMD carries the staged TBL_ADDR, TBL_WDATA_LO and
 TBL_WDATA_HI with it to the core, which copies them, so the staging registers
-may be rewritten as soon as the TBL_CMD write has completed. TBL_STATUS.busy
-is 1 from the completion of the TBL_CMD write until the operation has ended
-in the partition.
+may be rewritten as soon as the TBL_CMD write has completed. The write
+completes once the core has taken the command, not when the operation ends.
+TBL_STATUS.busy is 1 from the completion of the TBL_CMD write until the
+operation has ended in the partition. While it is 1, every other register
+can be read and written as usual, so a fence that waits for walks under
+egress back-pressure holds no bus access.
 
 =========  ===========  ===============================================================
 operation  name         effect in partition TBL_CMD[2:0]
@@ -272,7 +283,14 @@ Requests that meet on one resource
 Resets
 ~~~~~~
 
-``core_rst_n`` must be held low for at least 16 core_clk cycles.
+``core_rst_n`` must be held low for at least 16 core_clk cycles. It may
+reach the block and its link partners up to 4 cycles apart, and a credit
+pulse may take up to 4 cycles to reach its counter. Every credit owner
+therefore waits 8 cycles after its reset before its first credit (the block
+for ``ing_credit``, the receivers for ``egr_credit``), and every counter counts
+from at most 4 cycles after its reset. A pulse sent before a reset reaches
+its counter while that counter is still in reset, so no old credit is counted
+after it.
 ``hresetn`` may be low for a single hclk cycle.
 
 A reset of the core alone (``core_rst_n`` low, ``hresetn`` high):
@@ -305,6 +323,8 @@ A reset of hclk alone (``hresetn`` low, ``core_rst_n`` high):
 - An operation that the core had started when it saw the request fall is
   still completed, but not acknowledged. A TBL_CMD write cut short by the
   reset may therefore still be carried out, with the data that it carried.
+  The reset does not clear the words that a request carries, so the write is
+  done as issued or not at all, and never with cleared or mixed data.
 - An access in the first cycle after the reset is accepted and, for a core
   register, waits for the handshake, which starts at least two hclk cycles
   later. It completes with OKAY and is never answered with the

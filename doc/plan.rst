@@ -99,8 +99,9 @@ walks.
      - Group address register, SRAM read, 4:1 macro mux into the read data
        register, entry select. A count of 0 drops the descriptor here.
    * - dispatch
-     - A walk starts, in descriptor order, when a context is free and the
-       reorder ring has ``count`` free slots, which are allocated to it.
+     - A walk starts, in descriptor order, when a context and a walk record
+       are free and the reorder ring has ``count`` free slots, which are
+       allocated to it.
    * - hop H0
      - Bank arbiter. Programming goes first, then round robin over the
        contexts that request this bank.
@@ -176,24 +177,35 @@ Walk contexts
 
 The number of walk contexts is the parameter ``WALK_CONTEXTS``, planned at
 16 and accepted from 12 to 24. It moves the partition's size more than any
-other choice. A context is held from dispatch until the last copy of its walk
-has left the partition, that is for 4n cycles of hops for a list of n copies
-plus about four cycles from H3 through the ring to ``copy_data``. At 0.9
-copies per cycle, walks of n copies start every n / 0.9 cycles, so the
-contexts in use are
+other choice, because it also sets the ring. A context holds the walk's node
+and ring slot, and is free again in the cycle after the last node of its
+walk has been read at H3 (or a bad node has ended it). The walk's handle,
+traffic class and last ring slot wait in a walk record until the last copy
+has left the partition. Records are a FIFO of 32 entries, taken at dispatch
+and freed in descriptor order.
 
-   0.9 x (4n + 4) / n = 3.6 + 3.6 / n.
+Holding the whole context until the last copy has left, as first built, cut
+the copy rate for mixed list lengths. With one 16-copy list followed by
+fifteen 1-copy lists, the short walks end early but their copies wait behind
+the long list, and the next long list can start only when a context frees.
+At 20 contexts a cycle model of dispatch, hops and ring
+(scripts/walk_rate.py, which leaves out bank conflicts) gave 0.81 copies per
+cycle. With the record FIFO the same model gives 0.95 at 20 or 18 contexts,
+0.90 at 28 records and 0.85 at 24, which sets the 32 records.
 
-One-copy lists need the most, about 7.2 contexts. Bank conflicts and lookup
-bubbles lengthen some walks, and 12 contexts leave room for them, so 12
-sustain the copy rate at a 4-cycle hop and 16 add margin.
+A walk of n copies holds its context for 4n cycles. At 0.9 copies per cycle,
+walks of n copies start every n / 0.9 cycles, so 3.6 contexts are in use on
+average, whatever the list length. Bank conflicts and lookup bubbles
+lengthen some walks, so 12 contexts would sustain the copy rate.
 
-The value was set after the first synthesis of the partition at 12, 16, 20
-and 24 contexts, with the same settings (slow corner, RVT, LVT and SLVT
-cells, 1.111 ns). The planned 16 gave 18,544 cells, 3,456 under the estimate,
-and 20 came nearest the 22,000-cell estimate, so ``WALK_CONTEXTS`` is 20 and
-the ring has 80 slots. The counts are recorded in runs/ as the first
-synthesis run.
+The value was first set after the first synthesis of the partition at 12,
+16, 20 and 24 contexts, with the same settings (slow corner, RVT, LVT and
+SLVT cells, 1.111 ns). The planned 16 gave 18,544 cells, 3,456 under the
+estimate, and 20 came nearest the 22,000-cell estimate. With the walk
+records added, 20 contexts gave 22,343 cells and 53.1% utilization in the
+frozen outline, over the 52% target, and 18 contexts gave 20,725 cells and
+51.3%. ``WALK_CONTEXTS`` is therefore 18, and the ring has 72 slots. The
+first counts are recorded in runs/ as the first synthesis run.
 
 .. list-table::
    :header-rows: 1
@@ -219,10 +231,10 @@ Reorder ring and copy rate
 --------------------------
 
 The reorder ring has max(64, 4 x WALK_CONTEXTS) slots, which is 64 at the
-planned 16 contexts and 80 at the chosen 20. Slots are allocated at dispatch in descriptor order and
-freed as copies leave, so copies leave in packet order for every egress port.
-A context keeps its walk's handle and traffic class until the last copy has
-left.
+planned 16 contexts and 72 at the chosen 18. Slots are allocated at dispatch
+in descriptor order and freed as copies leave, so copies leave in packet
+order for every egress port. The walk record at the head of the record FIFO
+gives the handle and traffic class of the copies at the ring head.
 
 A walk of n copies reads its nodes over 4n cycles and holds its n slots
 until its copies leave. At 0.9 copies per cycle a new walk starts every
@@ -234,9 +246,10 @@ list. A 64-slot ring therefore holds the rate for lists of up to 16 copies
 
 Longer lists are limited by the ring. With R slots, R / n walks fit, and each
 delivers n copies in 4n cycles, so the rate falls to about R / (4n) copies
-per cycle. For R = 64 that is about 0.67 for 24-copy lists and 0.25 for
-63-copy lists, the longest that the 6-bit count allows. These figures are
-estimates, and the testbench run with long lists reports the rate reached.
+per cycle. For R = 72 that is about 0.75 for 24-copy lists and 0.29 for
+63-copy lists, the longest that the 6-bit count allows (0.74 and 0.29 in the
+cycle model). These figures are estimates, and the testbench run with long
+lists reports the rate reached.
 
 Table programming and the fence
 -------------------------------

@@ -18,6 +18,8 @@ module mcr_top_intake (
   logic        head_load;
   logic        bypass;
   logic        head_clk;
+  logic [2:0]  settle;
+  logic        credits_open;
 
   // pin registers, with no logic and no reset ahead of them
   always_ff @(posedge clk) begin
@@ -63,13 +65,25 @@ module mcr_top_intake (
     head <= stored_valid ? stored_head : capture_desc;
   end
 
+  // The first credit goes out 8 cycles after the reset ends, because the sender may leave its reset up to 4
+  // cycles later than the block and take another 4 to count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (!credits_open) begin
+      settle <= settle + 1'b1;
+    end
+  end
+
+  assign credits_open = settle == 3'd6;
+
   // the raw reset port stops credits from the first edge of a reset, two cycles ahead of the reset pipeline
   mcr_top_credit_return #(
     .ENTRIES (16)
   ) u_credit (
     .clk    (clk),
     .rst_n  (rst_n),
-    .enable (port_rst_n),
+    .enable (port_rst_n & credits_open),
     .freed  (pop),
     .credit (ing_credit)
   );
