@@ -14,6 +14,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 
+# settings of the router's own for the top's global route, sourced by its route setup
+PNR_ROUTE_SETTINGS ?= $(TOOLS_DIR)/route_settings.tcl
+
 # the tree builder's own bound on clock skew, in ps; without it the builder trades skew for slack
 PNR_CTS_ARGS ?= -max_skew 30
 
