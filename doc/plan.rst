@@ -181,7 +181,7 @@ other choice, because it also sets the ring. A context holds the walk's node
 and ring slot, and is free again in the cycle after the last node of its
 walk has been read at H3 (or a bad node has ended it). The walk's handle,
 traffic class and last ring slot wait in a walk record until the last copy
-has left the partition. Records are a FIFO of 32 entries, taken at dispatch
+has left the partition. Records are a FIFO of 40 entries, taken at dispatch
 and freed in descriptor order.
 
 Holding the whole context until the last copy has left, as first built, cut
@@ -190,8 +190,12 @@ fifteen 1-copy lists, the short walks end early but their copies wait behind
 the long list, and the next long list can start only when a context frees.
 At 20 contexts a cycle model of dispatch, hops and ring
 (scripts/walk_rate.py, which leaves out bank conflicts) gave 0.81 copies per
-cycle. With the record FIFO the same model gives 0.95 at 20 or 18 contexts,
-0.90 at 28 records and 0.85 at 24, which sets the 32 records.
+cycle. With the record FIFO the same model gives 0.95 at 32 records, 0.90 at
+28 and 0.85 at 24. The model leaves out lookup and bank delays, and the
+testbench's mix run reached only 0.879 at 32 records and 1.000 at 40, so the
+FIFO has 40 records. Between lookup and the end of their walks there can be
+16 descriptors in the intake queue, one in the dispatch register and one for
+each record, and the fence counts them in 6 bits, so at most 46 records fit.
 
 A walk of n copies holds its context for 4n cycles. At 0.9 copies per cycle,
 walks of n copies start every n / 0.9 cycles, so 3.6 contexts are in use on
@@ -201,11 +205,13 @@ lengthen some walks, so 12 contexts would sustain the copy rate.
 The value was first set after the first synthesis of the partition at 12,
 16, 20 and 24 contexts, with the same settings (slow corner, RVT, LVT and
 SLVT cells, 1.111 ns). The planned 16 gave 18,544 cells, 3,456 under the
-estimate, and 20 came nearest the 22,000-cell estimate. With the walk
+estimate, and 20 came nearest the 22,000-cell estimate. With 32 walk
 records added, 20 contexts gave 22,343 cells and 53.1% utilization in the
 frozen outline, over the 52% target, and 18 contexts gave 20,725 cells and
-51.3%. ``WALK_CONTEXTS`` is therefore 18, and the ring has 72 slots. The
-first counts are recorded in runs/ as the first synthesis run.
+51.3%. ``WALK_CONTEXTS`` is therefore 18, and the ring has 72 slots. With
+the 40 records the partition has 20,981 cells and fills the frozen outline
+to 52.0% at the floorplan. The first counts are recorded in runs/ as the
+first synthesis run.
 
 .. list-table::
    :header-rows: 1

@@ -34,7 +34,7 @@ module mcr_part #(
   localparam int RING_SLOTS = (4 * WALK_CONTEXTS > 64) ? 4 * WALK_CONTEXTS : 64;
   localparam int SLOT_BITS = $clog2(RING_SLOTS);
   localparam int CONTEXT_BITS = $clog2(WALK_CONTEXTS);
-  localparam int WALK_RECORDS = 32;
+  localparam int WALK_RECORDS = 40;
   localparam int FENCE_BITS = 6;
   localparam int SLOT_GROUPS = 1 << (SLOT_BITS - 3);
   localparam int PENDING_BITS = $clog2(WALK_CONTEXTS + 8);
