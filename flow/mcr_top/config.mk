@@ -49,8 +49,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_l
 export PRE_CTS_TCL = $(TOP_DIR)/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/tree_repair.tcl
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
 export SKIP_PIN_SWAP = 1
 
 # routing

@@ -85,7 +85,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v
 # floorplan: partitions, pins, taps, power grid and scan flops
 mcr_top-floorplan: $(TOP_BUILD)/floorplan.def
 TOP_PLACE_HOOKS := $(addprefix $(TOP_DIR)/,config.mk geometry.tcl partitions.tcl pins.tcl swap.tcl grid.tcl \
-  scan_stitch.tcl repair.tcl report.tcl) $(wildcard $(TOP_PROJECT)/flow/common/*.tcl)
+  scan_stitch.tcl repair.tcl port_buffers.tcl report.tcl) $(wildcard $(TOP_PROJECT)/flow/common/*.tcl)
 $(TOP_BUILD)/floorplan.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_HOOKS)
 	rm -f $(TOP_RESULTS)/1_synth.*
 	$(TOP_FLOW) clean_floorplan

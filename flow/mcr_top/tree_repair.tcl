@@ -11,6 +11,7 @@ report_worst_slack -min -digits 1
 
 # setup and hold repair on the tree, then legal places for the new cells
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement
 estimate_parasitics -placement
