@@ -29,9 +29,9 @@ CHECK_TIMEOUT := timeout 900
 
 CHECK_STEPS := scan-part scan-top reset-rtl reset-synth reset-netlist slvt-part slvt-top
 CHECK_SELFTESTS := selftest-scan-link selftest-scan-enable selftest-reset-slot_flag selftest-reset-gate_shut \
-  selftest-slvt selftest-slvt-truncated
+  selftest-slvt selftest-slvt-truncated selftest-global-route-short selftest-global-route-unread
 
-.PHONY: checks checks-selftest $(addprefix check-,$(CHECK_STEPS)) $(CHECK_SELFTESTS)
+.PHONY: check-global-route checks checks-selftest $(addprefix check-,$(CHECK_STEPS)) $(CHECK_SELFTESTS)
 
 # the kit has cell models for RVT only, and the LVT and SLVT cells share their function
 CHECK_KIT_MODELS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
@@ -155,3 +155,13 @@ selftest-slvt-truncated:
 
 checks-selftest:
 	$(call run_each,$(CHECK_SELFTESTS),$(CHECKS_BUILD)/selftest)
+
+# global route gate of the top: a route with edges short of tracks, and a log without the count
+selftest-global-route-short:
+	$(call expect_failure,check-global-route GLOBAL_ROUTE_LOG=$(CHECKS_CASES)/grt_short.log,edges short of tracks)
+
+selftest-global-route-unread:
+	$(call expect_failure,check-global-route GLOBAL_ROUTE_LOG=$(CHECKS_CASES)/grt_unread.log,no count of edges short)
+
+check-global-route:
+	sh $(CHECKS_PROJECT)/scripts/check_global_route.sh $(GLOBAL_ROUTE_LOG) 0

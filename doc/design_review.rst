@@ -104,3 +104,76 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - The limits set ``size_ratio = 1.0``, so at most 44,000 cells for the
        partition and 30,000 for the top.
      - sign-off's size check at both levels
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, with nothing run, gave
+five more cases. Each was then tested on the design as built. Two of them
+failed and were fixed in the design, and the specification now settles the
+other three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Covered by
+   * - R10
+     - ``hresetn`` falls after the slave has raised a table-write request
+       but before the core has loaded the write. If the reset also cleared
+       the address and data that the request carries, the core would write
+       zeros or a mix of old and cleared bits into a live node or group
+       word, and an all-zero node even has good parity.
+     - high
+     - Already handled. The words that a request carries sit in registers
+       of their own with no reset, clocked only when a request starts, so
+       the write is done as issued or not at all. The specification now
+       says so.
+     - ``+test=ahb_reset``
+   * - R11
+     - Under egress back-pressure a fence cannot end, and if it held the
+       one request and acknowledge handshake, every later core-register
+       access would keep HREADY low without bound.
+     - high
+     - Already handled. The TBL_CMD write completes when the core takes the
+       command, and software polls TBL_STATUS.busy. Other core registers
+       are read and written while the fence waits, and a second TBL_CMD
+       write ends with ERROR.
+     - ``+test=fence``
+   * - R12
+     - ``core_rst_n`` reaches the block and a link partner a few cycles
+       apart. A receiver that leaves reset first announces credits that the
+       block's counter, still in reset, never counts, and the link then
+       runs short of credits or stops.
+     - high
+     - Fixed. The specification allows 4 cycles of reset skew and 4 of
+       credit latency. The block counts egr_credit from the second edge
+       after its reset, receivers wait 8 cycles before their first credit,
+       and the block's own first ing_credit now comes 8 cycles after its
+       reset instead of 2.
+     - ``+test=reset_skew``
+   * - R13
+     - Both weights of a link are 0 after a core reset. An arbiter that
+       grants WEIGHT copies per turn would grant nothing, so link 0 and
+       then the shared intake queue would stop until software wrote the
+       weights.
+     - medium
+     - Already handled. A turn grants up to WEIGHT + 1 copies, so weights
+       of 0 alternate single unicast and multicast copies from the reset
+       on. The specification now states this.
+     - ``+test=arbiter``
+   * - R14
+     - A walk context was held until its last copy had left. With one
+       16-copy list followed by fifteen 1-copy lists, the short walks
+       finished but kept their contexts behind the long list, and the
+       partition sent about 0.8 copies per cycle against the 0.9 required.
+     - high
+     - Fixed. A context is freed once its last node has been read, and a
+       FIFO of 40 walk records keeps each walk's handle, traffic class and
+       last slot until its copies have left. ``WALK_CONTEXTS`` went from 20
+       to 18 to keep the frozen outline at 52%.
+     - ``+test=mix``, ``+test=workload``

@@ -141,22 +141,26 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(TOP_DIR)/tree.tcl $(TOP_DIR)/tre
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	grep -A8 '^worst slack\|^tns\|^Clock core_clk\|^Clock hclk' $(TOP_LOGS)/4_1_cts.log | tail -30
 
-# global routing, judged by the overflow of its last congestion report before the detailed router starts, then
-# detailed routing and filler cells; a looser limit is for trials only
+# global routing, judged by its last congestion pass before the detailed router starts, then detailed routing
+# and filler cells. The layer adjustments keep a reserve of tracks for pin access, and the spine's lower band
+# runs a track into that reserve on a gcell edge or two whatever the placement. Such edges, with physical
+# tracks still free, go to the detailed router, whose violations fail the route; an edge short of physical
+# tracks fails here. A looser limit is for trials only.
 TOP_OVERFLOW_LIMIT ?= 0
 mcr_top-route: $(TOP_BUILD)/routed.odb
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/route_setup.tcl $(TOP_DIR)/route_final.tcl $(PNR_ROUTE_SETTINGS)
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/route_setup.tcl $(TOP_DIR)/route_final.tcl $(PNR_ROUTE_SETTINGS) \
+  $(TOP_PROJECT)/scripts/check_global_route.sh
 	$(TOP_FLOW) clean_route
 	$(TOP_TIMED) top_grt $(TOP_FLOW) grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
-	@overflow=$$(grep '^Total ' $(TOP_LOGS)/5_1_grt.log | tail -1 | awk '{print $$NF}'); \
-	  echo "global route overflow: $$overflow"; \
-	  test $$overflow -le $(TOP_OVERFLOW_LIMIT) || { rm -f $@; exit 1; }
+	sh $(TOP_PROJECT)/scripts/check_global_route.sh $(TOP_LOGS)/5_1_grt.log $(TOP_OVERFLOW_LIMIT) || { rm -f $@; exit 1; }
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb
 	$(TOP_TIMED) top_route $(TOP_FLOW) route
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/detail_routed.odb
 	cp $(TOP_RESULTS)/5_route.odb $@
-	@echo "router violations: $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt)"
+	@violations=$$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt); \
+	  echo "router violations: $$violations"; \
+	  test $$violations -eq 0 || { rm -f $@; exit 1; }
 
 # final database, netlist, parasitics and stream with the partitions' layout merged in
 mcr_top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.png
