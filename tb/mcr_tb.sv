@@ -113,11 +113,29 @@ module mcr_tb;
   int ingress_first_credit = 0;
   int ingress_sent_at_release = 0;
 
+  // the link partners take core_rst_n from a line that the block's own
+  // reset lags by reset_lead cycles, each partner with its own skew
+  localparam int RECEIVER_FIRST_CREDIT = 8;
+  int reset_lead = 0;
+  logic [15:0] reset_line = '1;
+  int sender_skew = 0;
+  int sender_count_delay = 0;
+  logic sender_rst_n = 1'b0;
+  int sender_release = 0;
+  int receiver_skew [8];
+  int credit_latency [8];
+  logic [7:0] receiver_rst_n = '0;
+  int receiver_release [8];
+  logic [7:0] credit_wire [8];
+
   // egress receivers
   int receiver_buffer [8];
   int receiver_owed [8];
   int receiver_outstanding [8];
+  int receiver_occupied [8];
+  int receiver_accepted [8];
   bit receiver_hold [8];
+  bit receiver_frozen [8];
   int receiver_gap [8];
   int receiver_timer [8];
   int copies_received [8];
@@ -138,6 +156,7 @@ module mcr_tb;
   int turn_length [8];
   int turn_runs [8];
   int turn_first_cycle [8];
+  int turn_first_source [8];
 
   // hclk side
   bit hclk_reset_acted = 1'b0;
@@ -149,9 +168,16 @@ module mcr_tb;
       receiver_buffer[g] = 32;
       receiver_owed[g] = 0;
       receiver_outstanding[g] = 0;
+      receiver_occupied[g] = 0;
+      receiver_accepted[g] = 0;
       receiver_hold[g] = 1'b0;
+      receiver_frozen[g] = 1'b0;
       receiver_gap[g] = 1;
       receiver_timer[g] = 0;
+      receiver_skew[g] = 0;
+      receiver_release[g] = 0;
+      credit_latency[g] = 0;
+      credit_wire[g] = '0;
       copies_received[g] = 0;
       hop_last_cycle[g] = 0;
       hop_last_handle[g] = '0;
@@ -159,11 +185,14 @@ module mcr_tb;
     end
   end
 
-  // core_clk side: reset, ingress sender, egress receivers, monitors
+  // core_clk side: the block's view of its ports, then the sender and the
+  // receivers, each on its own reset
   always @(posedge core_clk) begin
-    bit next_in_reset;
+    bit block_next_in_reset;
+    bit sent;
     logic [95:0] descriptor;
     logic [63:0] copy;
+    logic [7:0] credit_now;
     string message;
 
     cycle++;
@@ -173,14 +202,8 @@ module mcr_tb;
       if (!core_in_reset) begin
         model.core_reset();
         core_reset_fall_time = $realtime;
-        ingress_credits = 0;
-        ingress_credits_received = 0;
         ingress_first_credit = 0;
-        ingress_sent_at_release = ingress_sent;
         for (int g = 0; g < 8; g++) begin
-          receiver_owed[g] = receiver_buffer[g];
-          receiver_outstanding[g] = 0;
-          receiver_timer[g] = 0;
           turn_watch[g] = 1'b0;
         end
       end else begin
@@ -197,27 +220,20 @@ module mcr_tb;
       core_in_reset = 1'b0;
       release_cycles++;
 
-      // ingress credits
-      if (ing_credit === 1'b1) begin
-        ingress_credits++;
-        ingress_credits_received++;
-        if (ingress_first_credit == 0) begin
-          ingress_first_credit = release_cycles;
-          if (release_cycles > 5) begin
-            bench.fail($sformatf("first ing_credit %0d cycles after the reset ended", release_cycles - 1));
-          end
+      // first ing_credit, sampled at the 9th to 13th edge after the one
+      // that first sees the reset high; only the end of the window holds
+      // outside the reset_skew run
+      if (ing_credit === 1'b1 && ingress_first_credit == 0) begin
+        ingress_first_credit = release_cycles;
+        if (release_cycles > 14 || (bench.test_name == "reset_skew" && release_cycles < 10)) begin
+          bench.fail($sformatf("first ing_credit sampled %0d cycles after the block saw the reset end, expected 9 to 13",
+                               release_cycles - 1));
         end
-        if (ingress_credits > INTAKE_ENTRIES) begin
-          bench.fail($sformatf("ing_credit gives %0d credits, more than the intake holds", ingress_credits));
-        end
-      end else if (ing_credit !== 1'b0) begin
+      end else if (ing_credit !== 1'b0 && ing_credit !== 1'b1) begin
         bench.fail("ing_credit unknown");
       end
-      if (release_cycles == 6 && ingress_first_credit == 0) begin
-        bench.fail("no ing_credit within 4 cycles of the reset");
-      end
-      if (release_cycles == 40 && ingress_sent == ingress_sent_at_release && ingress_credits != INTAKE_ENTRIES) begin
-        bench.fail($sformatf("%0d ing_credit pulses after the reset, expected %0d", ingress_credits, INTAKE_ENTRIES));
+      if (release_cycles == 15 && ingress_first_credit == 0) begin
+        bench.fail("no ing_credit within 13 cycles of the reset");
       end
 
       // egress links
@@ -227,12 +243,6 @@ module mcr_tb;
           if ($isunknown(copy)) begin
             bench.fail($sformatf("link %0d carries unknown data", g));
           end
-          if (receiver_outstanding[g] <= 0) begin
-            bench.fail($sformatf("link %0d sent without a credit", g));
-          end else begin
-            receiver_outstanding[g]--;
-          end
-          receiver_owed[g]++;
           copies_received[g]++;
           message = model.check_copy(g, copy);
           if (message != "") begin
@@ -259,40 +269,102 @@ module mcr_tb;
       end
     end
 
-    // next cycle
-    next_in_reset = core_reset_request > 0;
-    if (next_in_reset) begin
-      core_reset_request--;
-      core_rst_n <= 1'b0;
-    end else begin
-      core_rst_n <= 1'b1;
+    // ingress sender
+    if (!sender_rst_n) begin
+      ingress_credits = 0;
+      ingress_credits_received = 0;
+      ingress_sent_at_release = ingress_sent;
+      sender_release = 0;
+    end else if (bench_running) begin
+      sender_release++;
+      if (ing_credit === 1'b1 && sender_release > sender_count_delay) begin
+        ingress_credits++;
+        ingress_credits_received++;
+        if (ingress_credits > INTAKE_ENTRIES) begin
+          bench.fail($sformatf("ing_credit gives %0d credits, more than the intake holds", ingress_credits));
+        end
+      end
+      if (sender_release == 40 && ingress_sent == ingress_sent_at_release && ingress_credits != INTAKE_ENTRIES) begin
+        bench.fail($sformatf("%0d ing_credit pulses after the reset, expected %0d", ingress_credits, INTAKE_ENTRIES));
+      end
     end
 
-    if (!next_in_reset && bench_running && ingress_credits > 0 && ingress_queue.size() > 0) begin
+    // egress receivers: a copy that reaches a receiver in reset is dropped
+    for (int g = 0; g < 8; g++) begin
+      if (!receiver_rst_n[g]) begin
+        receiver_owed[g] = receiver_buffer[g];
+        receiver_outstanding[g] = 0;
+        receiver_occupied[g] = 0;
+        receiver_accepted[g] = 0;
+        receiver_timer[g] = 0;
+        receiver_release[g] = 0;
+      end else if (bench_running) begin
+        receiver_release[g]++;
+        if (egr_valid[g] === 1'b1) begin
+          receiver_accepted[g]++;
+          if (receiver_outstanding[g] <= 0 || receiver_occupied[g] >= receiver_buffer[g]) begin
+            bench.fail($sformatf("link %0d sent without a credit, into a receiver holding %0d of %0d entries", g,
+                                 receiver_occupied[g], receiver_buffer[g]));
+          end else begin
+            receiver_outstanding[g]--;
+            receiver_occupied[g]++;
+          end
+        end
+        if (!receiver_frozen[g]) begin
+          receiver_owed[g] += receiver_occupied[g];
+          receiver_occupied[g] = 0;
+        end
+      end
+    end
+
+    // next cycle
+    block_next_in_reset = core_reset_request > 0;
+    if (block_next_in_reset) begin
+      core_reset_request--;
+    end
+    reset_line = {reset_line[14:0], block_next_in_reset};
+    block_next_in_reset = reset_line[reset_lead];
+    core_rst_n <= !block_next_in_reset;
+    sender_rst_n <= !reset_line[reset_lead + sender_skew];
+    for (int g = 0; g < 8; g++) begin
+      receiver_rst_n[g] <= !reset_line[reset_lead + receiver_skew[g]];
+    end
+
+    // the sender drives only out of its own reset, and the block takes
+    // nothing that it samples with its reset low
+    sent = 1'b0;
+    if (sender_rst_n && bench_running && ingress_credits > 0 && ingress_queue.size() > 0 &&
+        (!block_next_in_reset || sender_skew != 0)) begin
       descriptor = ingress_queue.pop_front();
       ingress_credits--;
       ingress_sent++;
-      model.accept(descriptor);
+      if (!block_next_in_reset) begin
+        model.accept(descriptor);
+      end
       ing_valid <= 1'b1;
       ing_desc <= descriptor;
-    end else begin
+      sent = 1'b1;
+    end
+    if (!sent) begin
       ing_valid <= 1'b0;
       ing_desc <= {$urandom, $urandom, $urandom};
     end
 
+    // credits leave a receiver up to the cycle in which it enters reset,
+    // and reach the block credit_latency cycles later
     for (int g = 0; g < 8; g++) begin
-      if (!next_in_reset && bench_running && !receiver_hold[g] && receiver_owed[g] > 0 &&
-          receiver_timer[g] == 0 && receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
-        egr_credit[g] <= 1'b1;
+      credit_now[g] = 1'b0;
+      if (receiver_rst_n[g] && bench_running && receiver_release[g] > RECEIVER_FIRST_CREDIT && !receiver_hold[g] &&
+          receiver_owed[g] > 0 && receiver_timer[g] == 0 && receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
+        credit_now[g] = 1'b1;
         receiver_owed[g]--;
         receiver_outstanding[g]++;
         receiver_timer[g] = receiver_gap[g] - 1;
-      end else begin
-        egr_credit[g] <= 1'b0;
-        if (receiver_timer[g] > 0) begin
-          receiver_timer[g]--;
-        end
+      end else if (receiver_timer[g] > 0) begin
+        receiver_timer[g]--;
       end
+      credit_wire[g] = {credit_wire[g][6:0], credit_now[g]};
+      egr_credit[g] <= credit_wire[g][credit_latency[g]];
     end
   end
 
@@ -314,6 +386,7 @@ module mcr_tb;
     other = source == UNICAST ? MULTICAST : UNICAST;
     if (turn_first_cycle[link] < 0) begin
       turn_first_cycle[link] = int'(cycle);
+      turn_first_source[link] = source;
     end
     if (turn_source[link] == source) begin
       turn_length[link]++;
@@ -352,6 +425,7 @@ module mcr_tb;
     turn_length[link] = 0;
     turn_runs[link] = 0;
     turn_first_cycle[link] = -1;
+    turn_first_source[link] = 0;
     turn_watch[link] = 1'b1;
   endfunction
 
