@@ -345,6 +345,18 @@ package mcr_model_pkg;
       end
     endfunction
 
+    // a word whose write may or may not have taken effect, once read back
+    function void table_word(int partition, bit group, int address, logic [63:0] word);
+      if (group) begin
+        group_table[partition][address] = word;
+        group_written[partition][address] = 1'b1;
+        group_changing[partition][address] = 1'b0;
+      end else begin
+        node_store[partition][address] = word;
+        node_written[partition][address] = 1'b1;
+      end
+    endfunction
+
     function void tables_settled();
       for (int p = 0; p < PARTITIONS; p++) begin
         for (int w = 0; w < GROUP_WORDS; w++) begin

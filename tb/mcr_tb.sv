@@ -1427,7 +1427,166 @@ module mcr_tb;
       run_jobs();
     end
     bench.table_read_check(3, OP_NODE_READ, 805);
+    hclk_reset_trials();
     wait_drain(40000);
+  endtask
+
+  // returns at the hclk edge after which the next edge falls in the given
+  // quarter of the core_clk period, past the processes of that edge
+  task automatic hclk_phase_wait(int quarter);
+    real phase;
+    for (int tries = 0; tries < 8; tries++) begin
+      @(posedge hclk);
+      phase = ($realtime + hclk_period_ns - core_period_ns / 2.0) / core_period_ns;
+      phase = phase - $floor(phase);
+      if (int'($floor(phase * 4.0)) % 4 == quarter) begin
+        break;
+      end
+    end
+    #(SKEW);
+  endtask
+
+  task automatic table_word_read(int partition, bit group, int address, output logic [63:0] word);
+    bench.stage(address, bench.staged_word);
+    bench.table_command(partition, group ? OP_GROUP_READ : OP_NODE_READ, 1'b0);
+    bench.table_idle();
+    bench.register_read(TBL_RDATA_LO);
+    run_jobs();
+    word[31:0] = job_value;
+    bench.register_read(TBL_RDATA_HI);
+    run_jobs();
+    word[63:32] = job_value;
+  endtask
+
+  // hresetn pulses for one hclk cycle, offset hclk cycles after the edge
+  // that samples the address phase of the access already submitted as id
+  task automatic cut_access(int id, int offset, output bit error, output bit aborted);
+    logic [31:0] read_data;
+    int waits;
+    wait (ahb_phase == 1 && ahb_submitted == id + 1);
+    repeat (offset) @(posedge hclk);
+    hresetn <= #(SKEW) 1'b0;
+    @(posedge hclk);
+    hresetn <= #(SKEW) 1'b1;
+    ahb_wait(id, error, read_data, waits, aborted);
+  endtask
+
+  // hresetn alone across a node write, a group write and a weight write, at
+  // offsets from the address phase to past the end of the access and at
+  // four phases of hclk against core_clk: each must leave the old or the new
+  // value whole, the old one if the reset fell on the address phase and the
+  // new one if the access ended OKAY
+  task automatic hclk_reset_trials();
+    logic [63:0] known [int];
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] read_word;
+    logic [31:0] value;
+    int kept [3];
+    int taken [3];
+    int partition;
+    int address;
+    int key;
+    int id;
+    int waits;
+    bit error;
+    bit aborted;
+    bit read_error;
+    bit read_aborted;
+    string names [3];
+
+    names = '{"node write", "group write", "weight write"};
+    for (int p = 0; p < 8; p++) begin
+      known[p * 1024 + 948 + p % 4] = node_word(p, p, 12'h3C0 | 12'(p), 20'h0_5A00 | 20'(p));
+      bench.node_write(p, 948 + p % 4, known[p * 1024 + 948 + p % 4]);
+      known[8192 + p * 512 + 300 + p % 2] = {16'h7100 | 16'(p), 16'h2200 | 16'(p), 16'h4400 | 16'(p), 16'h1800 | 16'(p)};
+      bench.stage(300 + p % 2, known[8192 + p * 512 + 300 + p % 2]);
+      bench.table_command(p, OP_GROUP_WRITE, 1'b0);
+    end
+    bench.table_idle();
+    run_jobs();
+
+    for (int kind = 0; kind < 3; kind++) begin
+      kept[kind] = 0;
+      taken[kind] = 0;
+      for (int offset = 0; offset <= 16; offset++) begin
+        partition = offset % 8;
+
+        // stage the new value, then the access that the reset cuts
+        if (kind < 2) begin
+          address = kind == 0 ? 948 + partition % 4 : 300 + partition % 2;
+          key = kind == 0 ? partition * 1024 + address : 8192 + partition * 512 + address;
+          old_word = known[key];
+          if (kind == 0) begin
+            new_word = node_word(offset, 15 - offset % 16, 12'hA00 | 12'(offset), {8'hC3, 4'h5, 8'(offset)});
+          end else begin
+            new_word = {16'hA000 | 16'(offset), 16'h5000 | 16'(offset), 16'h6000 | 16'(offset), 16'h9000 | 16'(offset)};
+          end
+          bench.stage(address, new_word);
+          run_jobs();
+          hclk_phase_wait((offset + 2 * kind) % 4);
+          id = ahb_submit(TBL_CMD, 1'b1, {25'd0, kind == 0 ? OP_NODE_WRITE : OP_GROUP_WRITE, 1'b0, 3'(partition)}, 3'd2,
+                          HTRANS_NONSEQ);
+        end else begin
+          old_word = {52'd0, model.weight_multicast[partition], 4'd0, model.weight_unicast[partition]};
+          new_word = {52'd0, 4'(offset + 5), 4'd0, 4'(offset + 9)};
+          hclk_phase_wait((offset + 1) % 4);
+          id = ahb_submit(WEIGHT_BASE + 12'(4 * partition), 1'b1, new_word[31:0], 3'd2, HTRANS_NONSEQ);
+        end
+        cut_access(id, offset, error, aborted);
+        if (error) begin
+          bench.fail($sformatf("%s to partition %0d ended with ERROR before hresetn at offset %0d", names[kind],
+                               partition, offset));
+        end
+
+        // read back after the table is idle
+        bench.table_idle();
+        run_jobs();
+        if (kind < 2) begin
+          table_word_read(partition, kind == 1, address, read_word);
+        end else begin
+          ahb_transfer(WEIGHT_BASE + 12'(4 * partition), 1'b0, 32'd0, 3'd2, HTRANS_NONSEQ, read_error, value, waits,
+                       read_aborted);
+          if (read_error || read_aborted) begin
+            bench.fail($sformatf("WEIGHT%0d read after hresetn ended with %s", partition,
+                                 read_error ? "ERROR" : "no response"));
+          end
+          read_word = {32'd0, value};
+        end
+        if (verbose) begin
+          $display("%s, partition %0d, hresetn at offset %0d: %s", names[kind], partition, offset,
+                   read_word == new_word ? "new" : (read_word == old_word ? "old" : "neither"));
+        end
+        if (read_word != old_word && read_word != new_word) begin
+          bench.fail($sformatf("%s in partition %0d cut by hresetn at offset %0d reads %h, neither the old %h nor the new %h",
+                               names[kind], partition, offset, read_word, old_word, new_word));
+        end else if (offset == 0 && read_word != old_word) begin
+          bench.fail($sformatf("%s in partition %0d took effect with hresetn on its address phase", names[kind], partition));
+        end else if (!aborted && read_word != new_word) begin
+          bench.fail($sformatf("%s in partition %0d ended OKAY before hresetn at offset %0d, yet reads the old value",
+                               names[kind], partition, offset));
+        end
+
+        // the model takes what was read
+        if (read_word == new_word) begin
+          taken[kind]++;
+        end else begin
+          kept[kind]++;
+        end
+        if (kind < 2) begin
+          known[key] = read_word;
+          model.table_word(partition, kind == 1, address, read_word);
+        end else begin
+          model.register_write(WEIGHT_BASE + 12'(4 * partition), read_word[31:0]);
+        end
+      end
+      $display("hresetn across a %s: old value kept %0d times, new value taken %0d times", names[kind], kept[kind],
+               taken[kind]);
+    end
+    for (int g = 0; g < 8; g++) begin
+      bench.register_check(WEIGHT_BASE + 12'(4 * g));
+    end
+    run_jobs();
   endtask
 
   // register map, reset values and every ERROR case
