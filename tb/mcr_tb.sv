@@ -1226,6 +1226,82 @@ module mcr_tb;
       bench.table_idle();
     end
     run_jobs();
+    fence_register_access();
+  endtask
+
+  // a core-register access with its wait states held to a bound above the
+  // specification's 5 to 12 hclk cycles, which back-to-back accesses may
+  // pass while the previous handshake finishes
+  localparam int CORE_ACCESS_WAITS = 16;
+
+  task automatic bounded_access(logic [11:0] address, bit write, logic [31:0] data, bit error_expected,
+                                output logic [31:0] value);
+    bit error;
+    bit aborted;
+    int waits;
+    string access;
+    access = write ? "write" : "read";
+    ahb_transfer(address, write, data, 3'd2, HTRANS_NONSEQ, error, value, waits, aborted);
+    if (verbose) begin
+      $display("%s of %h: %0d wait states", access, address, waits);
+    end
+    if (aborted || waits > CORE_ACCESS_WAITS) begin
+      bench.fail($sformatf("%s of %h took %0d wait states, more than %0d", access, address, waits, CORE_ACCESS_WAITS));
+    end
+    if (error != error_expected) begin
+      bench.fail($sformatf("%s of %h ended with %s", access, address, error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  // core registers answer while a fence waits behind a stalled link
+  task automatic fence_register_access();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int link;
+
+    link = 3;
+    receiver_hold[link] = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      send(bench.fresh_multicast(30));
+    end
+    core_cycles(400);
+    if (ingress_queue.size() == 0) begin
+      bench.fail("the intake took every descriptor, so no walk waits behind link 3");
+    end
+    bench.table_command(link, OP_FENCE, 1'b0);
+    run_jobs();
+
+    bounded_access(TBL_STATUS, 1'b0, 32'd0, 1'b0, value);
+    if (value !== 32'd1) begin
+      bench.fail($sformatf("TBL_STATUS %h while the fence waits behind link %0d", value, link));
+    end
+    bounded_access(CORE_STATUS, 1'b0, 32'd0, 1'b0, value);
+    model.register_read(CORE_STATUS, expected, mask);
+    if (value !== expected) begin
+      bench.fail($sformatf("CORE_STATUS reads %h during the fence, expected %h", value, expected));
+    end
+    bounded_access(PARITY_COUNT_BASE + 12'(4 * link), 1'b0, 32'd0, 1'b0, value);
+    if (value !== 32'd0) begin
+      bench.fail($sformatf("PARITY_COUNT%0d reads %h during the fence", link, value));
+    end
+    bounded_access(WEIGHT_BASE + 12'(4 * link), 1'b1, 32'h0000_0602, 1'b0, value);
+    model.register_write(WEIGHT_BASE + 12'(4 * link), 32'h0000_0602);
+    bounded_access(WEIGHT_BASE + 12'(4 * link), 1'b0, 32'd0, 1'b0, value);
+    if (value !== 32'h0000_0602) begin
+      bench.fail($sformatf("WEIGHT%0d reads %h during the fence, expected 00000602", link, value));
+    end
+    bounded_access(TBL_CMD, 1'b1, {25'd0, OP_NODE_READ, 1'b0, 3'(link)}, 1'b1, value);
+    bounded_access(TBL_STATUS, 1'b0, 32'd0, 1'b0, value);
+    if (value !== 32'd1) begin
+      bench.fail($sformatf("TBL_STATUS %h: the fence ended while link %0d was stalled", value, link));
+    end
+
+    // credits return, the fence ends and every copy arrives
+    receiver_hold[link] = 1'b0;
+    bench.table_idle();
+    run_jobs();
+    wait_drain(20000);
   endtask
 
   // core reset alone: in mid-traffic with the egress stalled, with a table
