@@ -72,7 +72,8 @@
       "+test=fence",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_skew"
     ]
   },
   "spec": "doc/interface.rst",

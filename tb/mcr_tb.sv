@@ -226,7 +226,7 @@ module mcr_tb;
       if (ing_credit === 1'b1 && ingress_first_credit == 0) begin
         ingress_first_credit = release_cycles;
         if (release_cycles > 14 || (bench.test_name == "reset_skew" && release_cycles < 10)) begin
-          bench.fail($sformatf("first ing_credit sampled %0d cycles after the block saw the reset end, expected 9 to 13",
+          bench.fail($sformatf("first ing_credit sampled %0d edges after the first edge with core_rst_n high, expected 9 to 13",
                                release_cycles - 1));
         end
       end else if (ing_credit !== 1'b0 && ing_credit !== 1'b1) begin
@@ -1422,6 +1422,85 @@ module mcr_tb;
     wait_drain(20000);
   endtask
 
+  // link partners out of step with the block's reset: the sender and the
+  // receivers leave it up to four cycles apart from the block, and credits
+  // take up to four cycles to arrive
+  task automatic skew_partners(int direction, int frozen_link);
+    for (int g = 0; g < 8; g++) begin
+      receiver_skew[g] = g % 2 == 0 ? -4 * direction : 4 * direction;
+      credit_latency[g] = (g / 2) % 2 == 0 ? 0 : 4;
+      receiver_buffer[g] = g == frozen_link ? 3 : 32;
+      receiver_frozen[g] = g == frozen_link;
+    end
+    sender_skew = 4 * direction;
+    sender_count_delay = 4;
+  endtask
+
+  task automatic test_reset_skew();
+    int nodes[$];
+    int ports[$];
+    int frozen_link;
+
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(60, 6, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, -1);
+      bench.set_entry(p, 50, 60, 6);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    wait_drain(100);
+    reset_lead = 4;
+
+    // each extreme of skew, with one receiver of three entries that holds
+    // its copies: exactly three must reach it
+    for (int direction = 1; direction >= -1; direction -= 2) begin
+      frozen_link = direction > 0 ? 5 : 2;
+      skew_partners(direction, frozen_link);
+      core_reset(16);
+      core_cycles(50);
+      for (int i = 0; i < 30; i++) begin
+        send(bench.fresh_multicast(50));
+        if (i % 3 == 0) begin
+          send(bench.fresh_unicast(16 * (i % 8) + i % 16));
+        end
+      end
+      core_cycles(600);
+      if (receiver_accepted[frozen_link] != 3) begin
+        bench.fail($sformatf("link %0d sent %0d copies into a receiver that announced 3 entries after the reset",
+                             frozen_link, receiver_accepted[frozen_link]));
+      end
+      receiver_frozen[frozen_link] = 1'b0;
+      wait_drain(20000);
+    end
+
+    // a short reset in flowing traffic, with small receiver buffers that
+    // return credits until they enter reset
+    skew_partners(1, -1);
+    for (int g = 0; g < 8; g++) begin
+      receiver_buffer[g] = 4 + g % 3;
+      receiver_gap[g] = 1 + g % 2;
+    end
+    core_reset(16);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 80; i++) begin
+        send(i % 4 == 0 ? bench.fresh_unicast($urandom % 128) : bench.fresh_multicast(50));
+      end
+      core_cycles(150);
+      if (round < 2) begin
+        if (ingress_queue.size() == 0) begin
+          bench.fail("traffic ran out before the reset");
+        end
+        for (int g = 0; g < 8; g++) begin
+          receiver_skew[g] = round == 0 ? receiver_skew[g] : -receiver_skew[g];
+        end
+        core_reset_request = 16;
+      end
+    end
+    wait_drain(20000);
+  endtask
+
   // hclk reset alone during table operations, with traffic flowing
   task automatic test_ahb_reset();
     int nodes[$];
@@ -1791,6 +1870,7 @@ module mcr_tb;
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "registers": test_registers();
+      "reset_skew": test_reset_skew();
       default: bench.fail($sformatf("no test named %s", bench.test_name));
     endcase
 
