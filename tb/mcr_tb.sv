@@ -943,43 +943,29 @@ module mcr_tb;
 
   // weighted arbitration: copies wait on both sides of every link before
   // credits are released, then slow receivers
-  task automatic test_arbiter();
-    int nodes[$];
-    int ports[$];
-    int unicast_weights[8];
-    int multicast_weights[8];
+  // copies wait on both sides of every link before its receiver, held
+  // until then, returns credits; multicast arrives first, so each link
+  // that has both starts with a multicast turn
+  task automatic turn_phase(int group, int unicast_skip, int multicast_skip);
     int sequence_links[$];
     int unicast_stock[8];
+    int copies_before[8];
+    int credits_before;
     int left;
     int multicast_sent;
 
-    unicast_weights = '{0, 1, 0, 2, 1, 3, 0, 1};
-    multicast_weights = '{0, 0, 1, 1, 2, 0, 3, 1};
-    for (int p = 0; p < 8; p++) begin
-      bench.shuffled_ports(ports);
-      bench.node_range(700, 2, 1, nodes);
-      bench.write_list(p, nodes, ports, -1, -1);
-      bench.set_entry(p, 20, 700, p == 7 ? 0 : 2);
-    end
-    bench.write_groups(1'b0);
-    bench.table_idle();
-    run_jobs();
-    for (int g = 0; g < 8; g++) begin
-      bench.set_weight(g, unicast_weights[g], multicast_weights[g]);
-      bench.register_check(WEIGHT_BASE + 12'(4 * g));
-    end
-    run_jobs();
-
     // multicast first, few enough that the partitions take all of it
+    credits_before = ingress_credits_received;
+    copies_before = copies_received;
     multicast_sent = 10;
     for (int i = 0; i < multicast_sent; i++) begin
-      send(bench.fresh_multicast(20));
+      send(bench.fresh_multicast(group));
     end
     wait_sent(2000);
     core_cycles(300);
     for (int i = 0; i < 14; i++) begin
       for (int g = 0; g < 8; g++) begin
-        if (g != 6) begin
+        if (g != unicast_skip) begin
           send(bench.fresh_unicast(16 * g + $urandom % 16));
           sequence_links.push_back(g);
         end
@@ -987,13 +973,13 @@ module mcr_tb;
     end
     core_cycles(600);
     for (int g = 0; g < 8; g++) begin
-      if (copies_received[g] != 0) begin
+      if (copies_received[g] != copies_before[g]) begin
         bench.fail($sformatf("link %0d sent before any credit", g));
       end
     end
 
     // descriptors that left the intake sit in the unicast queues
-    left = ingress_credits_received - INTAKE_ENTRIES - multicast_sent;
+    left = ingress_credits_received - credits_before - multicast_sent;
     $display("descriptors in unicast queues: %0d", left);
     if (left < 7) begin
       bench.fail($sformatf("only %0d unicast descriptors left the intake", left));
@@ -1005,15 +991,47 @@ module mcr_tb;
       unicast_stock[sequence_links[i]]++;
     end
     for (int g = 0; g < 8; g++) begin
-      turn_start(g, unicast_stock[g], g == 7 ? 0 : 8);
+      turn_start(g, unicast_stock[g], g == multicast_skip ? 0 : 8);
       receiver_hold[g] = 1'b0;
     end
     wait_drain(20000);
     for (int g = 0; g < 8; g++) begin
       turn_watch[g] = 1'b0;
-      $display("link %0d: turns of %0d and %0d, %0d runs", g, unicast_weights[g] + 1, multicast_weights[g] + 1,
+      $display("link %0d: turns of %0d and %0d, %0d runs", g, turn_size(g, UNICAST), turn_size(g, MULTICAST),
                turn_runs[g]);
+      if (turn_first_source[g] != (g == multicast_skip ? UNICAST : MULTICAST)) begin
+        bench.fail($sformatf("link %0d: first copy from source %0d, expected a multicast turn first", g,
+                             turn_first_source[g]));
+      end
     end
+  endtask
+
+  // weighted arbitration: copies wait on both sides of every link before
+  // credits are released, then slow receivers
+  task automatic test_arbiter();
+    int nodes[$];
+    int ports[$];
+    int unicast_weights[8];
+    int multicast_weights[8];
+
+    unicast_weights = '{0, 1, 0, 2, 1, 3, 0, 1};
+    multicast_weights = '{0, 0, 1, 1, 2, 0, 3, 1};
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(700, 2, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, -1);
+      bench.set_entry(p, 20, 700, p == 7 ? 0 : 2);
+      bench.set_entry(p, 21, 700, 2);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    for (int g = 0; g < 8; g++) begin
+      bench.set_weight(g, unicast_weights[g], multicast_weights[g]);
+      bench.register_check(WEIGHT_BASE + 12'(4 * g));
+    end
+    run_jobs();
+    turn_phase(20, 6, 7);
 
     // slow receivers, some stopping for a while
     for (int g = 0; g < 8; g++) begin
@@ -1054,6 +1072,27 @@ module mcr_tb;
       receiver_hold[g] = 1'b0;
     end
     wait_drain(20000);
+
+    // straight after a core reset the weights are 0, so turns are of one
+    // copy each, and again once 0 is written over other weights; the reset
+    // also takes back the links' credits, so that copies can wait on both
+    // sides
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 8; g++) begin
+        receiver_hold[g] = 1'b1;
+      end
+      core_reset(20);
+      core_cycles(50);
+      if (pass == 1) begin
+        for (int g = 0; g < 8; g++) begin
+          bench.set_weight(g, unicast_weights[7 - g], multicast_weights[7 - g]);
+          bench.set_weight(g, 0, 0);
+          bench.register_check(WEIGHT_BASE + 12'(4 * g));
+        end
+        run_jobs();
+      end
+      turn_phase(21, -1, -1);
+    end
   endtask
 
   // bad nodes mid-list, and one behind a list's tail that no walk reads
