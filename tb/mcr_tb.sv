@@ -775,6 +775,8 @@ module mcr_tb;
     end
   endfunction
 
+  localparam int MIX_GROUP = 1600;
+
   // sustained workload: lists of 1 to 16 copies, one per port, nodes of a
   // list in consecutive numbers so that each hop changes bank
   task automatic test_workload();
@@ -787,6 +789,7 @@ module mcr_tb;
     int chain;
     int offset;
     int total;
+    real mix_rate;
 
     chain_base = '{100, 600};
     word_addresses = '{1, 70, 129, 200, 257, 330, 385, 500};
@@ -810,6 +813,15 @@ module mcr_tb;
         bench.set_entry(p, groups[k], chains[p][chain][offset], length);
       end
     end
+
+    // mixed lengths: one 16-copy list, then fifteen lists of one copy on
+    // nodes of every bank
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, MIX_GROUP, chains[p][0][0], 16);
+      for (int j = 1; j < 16; j++) begin
+        bench.set_entry(p, MIX_GROUP + j, chains[p][1][j], 1);
+      end
+    end
     bench.write_groups(1'b0);
     bench.table_idle();
     run_jobs();
@@ -826,6 +838,21 @@ module mcr_tb;
     wait_drain(60000);
     rate_watch = 1'b0;
     $display("FIGURE copy_rate %0.3f", copy_rate());
+
+    clear_rate();
+    rate_watch = 1'b1;
+    for (int round = 0; round < 20; round++) begin
+      for (int j = 0; j < 16; j++) begin
+        send(bench.fresh_multicast(MIX_GROUP + j));
+      end
+    end
+    wait_drain(20000);
+    rate_watch = 1'b0;
+    mix_rate = copy_rate();
+    $display("FIGURE copy_rate_mix %0.3f", mix_rate);
+    if (mix_rate < 0.9) begin
+      bench.fail($sformatf("copy rate %0.3f with one 16-copy list in sixteen, under 0.9", mix_rate));
+    end
   endtask
 
   // one walk at a time
