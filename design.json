@@ -64,6 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=mix",
       "+test=hop",
       "+test=banks",
       "+test=long",

@@ -54,6 +54,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
+      "+test=mix",
       "+test=hop",
       "+test=banks",
       "+test=long",

@@ -789,7 +789,6 @@ module mcr_tb;
     int chain;
     int offset;
     int total;
-    real mix_rate;
 
     chain_base = '{100, 600};
     word_addresses = '{1, 70, 129, 200, 257, 330, 385, 500};
@@ -813,15 +812,6 @@ module mcr_tb;
         bench.set_entry(p, groups[k], chains[p][chain][offset], length);
       end
     end
-
-    // mixed lengths: one 16-copy list, then fifteen lists of one copy on
-    // nodes of every bank
-    for (int p = 0; p < 8; p++) begin
-      bench.set_entry(p, MIX_GROUP, chains[p][0][0], 16);
-      for (int j = 1; j < 16; j++) begin
-        bench.set_entry(p, MIX_GROUP + j, chains[p][1][j], 1);
-      end
-    end
     bench.write_groups(1'b0);
     bench.table_idle();
     run_jobs();
@@ -838,8 +828,29 @@ module mcr_tb;
     wait_drain(60000);
     rate_watch = 1'b0;
     $display("FIGURE copy_rate %0.3f", copy_rate());
+  endtask
 
-    clear_rate();
+  // mixed lengths within the sustained workload's: one 16-copy list, then
+  // fifteen lists of one copy on nodes of every bank, one descriptor
+  // offered each cycle
+  task automatic test_mix();
+    int nodes[$];
+    int ports[$];
+    real rate;
+
+    bench.node_range(100, 16, 1, nodes);
+    bench.shuffled_ports(ports);
+    bench.write_common_list(nodes, ports);
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, MIX_GROUP, nodes[0], 16);
+      for (int j = 1; j < 16; j++) begin
+        bench.set_entry(p, MIX_GROUP + j, nodes[j], 1);
+      end
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+
     rate_watch = 1'b1;
     for (int round = 0; round < 20; round++) begin
       for (int j = 0; j < 16; j++) begin
@@ -848,10 +859,10 @@ module mcr_tb;
     end
     wait_drain(20000);
     rate_watch = 1'b0;
-    mix_rate = copy_rate();
-    $display("FIGURE copy_rate_mix %0.3f", mix_rate);
-    if (mix_rate < 0.9) begin
-      bench.fail($sformatf("copy rate %0.3f with one 16-copy list in sixteen, under 0.9", mix_rate));
+    rate = copy_rate();
+    $display("FIGURE copy_rate_mix %0.3f", rate);
+    if (rate < 0.9) begin
+      bench.fail($sformatf("copy rate %0.3f with one 16-copy list in sixteen, under 0.9", rate));
     end
   endtask
 
@@ -1927,6 +1938,7 @@ module mcr_tb;
 
     case (bench.test_name)
       "workload": test_workload();
+      "mix": test_mix();
       "hop": test_hop();
       "banks": test_banks();
       "long": test_long();
