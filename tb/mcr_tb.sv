@@ -1531,9 +1531,11 @@ module mcr_tb;
     reset_lead = 4;
 
     // each extreme of skew, with one receiver of three entries that holds
-    // its copies: exactly three must reach it
+    // its copies: exactly three must reach it. That receiver leaves reset
+    // four cycles ahead of the block and its credits arrive at once, so its
+    // first credit comes as early as a receiver may send it
     for (int direction = 1; direction >= -1; direction -= 2) begin
-      frozen_link = direction > 0 ? 5 : 2;
+      frozen_link = direction > 0 ? 4 : 5;
       skew_partners(direction, frozen_link);
       core_reset(16);
       core_cycles(50);
