@@ -64,6 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=mix",
       "+test=hop",
       "+test=banks",
       "+test=long",
@@ -72,7 +73,8 @@
       "+test=fence",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_skew"
     ]
   },
   "spec": "doc/interface.rst",

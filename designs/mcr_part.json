@@ -54,6 +54,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
+      "+test=mix",
       "+test=hop",
       "+test=banks",
       "+test=long",
@@ -62,7 +63,8 @@
       "+test=fence",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_skew"
     ]
   },
   "spec": "doc/interface.rst",

@@ -113,11 +113,29 @@ module mcr_tb;
   int ingress_first_credit = 0;
   int ingress_sent_at_release = 0;
 
+  // the link partners take core_rst_n from a line that the block's own
+  // reset lags by reset_lead cycles, each partner with its own skew
+  localparam int RECEIVER_FIRST_CREDIT = 8;
+  int reset_lead = 0;
+  logic [15:0] reset_line = '1;
+  int sender_skew = 0;
+  int sender_count_delay = 0;
+  logic sender_rst_n = 1'b0;
+  int sender_release = 0;
+  int receiver_skew [8];
+  int credit_latency [8];
+  logic [7:0] receiver_rst_n = '0;
+  int receiver_release [8];
+  logic [7:0] credit_wire [8];
+
   // egress receivers
   int receiver_buffer [8];
   int receiver_owed [8];
   int receiver_outstanding [8];
+  int receiver_occupied [8];
+  int receiver_accepted [8];
   bit receiver_hold [8];
+  bit receiver_frozen [8];
   int receiver_gap [8];
   int receiver_timer [8];
   int copies_received [8];
@@ -138,6 +156,7 @@ module mcr_tb;
   int turn_length [8];
   int turn_runs [8];
   int turn_first_cycle [8];
+  int turn_first_source [8];
 
   // hclk side
   bit hclk_reset_acted = 1'b0;
@@ -149,9 +168,16 @@ module mcr_tb;
       receiver_buffer[g] = 32;
       receiver_owed[g] = 0;
       receiver_outstanding[g] = 0;
+      receiver_occupied[g] = 0;
+      receiver_accepted[g] = 0;
       receiver_hold[g] = 1'b0;
+      receiver_frozen[g] = 1'b0;
       receiver_gap[g] = 1;
       receiver_timer[g] = 0;
+      receiver_skew[g] = 0;
+      receiver_release[g] = 0;
+      credit_latency[g] = 0;
+      credit_wire[g] = '0;
       copies_received[g] = 0;
       hop_last_cycle[g] = 0;
       hop_last_handle[g] = '0;
@@ -159,11 +185,14 @@ module mcr_tb;
     end
   end
 
-  // core_clk side: reset, ingress sender, egress receivers, monitors
+  // core_clk side: the block's view of its ports, then the sender and the
+  // receivers, each on its own reset
   always @(posedge core_clk) begin
-    bit next_in_reset;
+    bit block_next_in_reset;
+    bit sent;
     logic [95:0] descriptor;
     logic [63:0] copy;
+    logic [7:0] credit_now;
     string message;
 
     cycle++;
@@ -173,14 +202,8 @@ module mcr_tb;
       if (!core_in_reset) begin
         model.core_reset();
         core_reset_fall_time = $realtime;
-        ingress_credits = 0;
-        ingress_credits_received = 0;
         ingress_first_credit = 0;
-        ingress_sent_at_release = ingress_sent;
         for (int g = 0; g < 8; g++) begin
-          receiver_owed[g] = receiver_buffer[g];
-          receiver_outstanding[g] = 0;
-          receiver_timer[g] = 0;
           turn_watch[g] = 1'b0;
         end
       end else begin
@@ -197,27 +220,20 @@ module mcr_tb;
       core_in_reset = 1'b0;
       release_cycles++;
 
-      // ingress credits
-      if (ing_credit === 1'b1) begin
-        ingress_credits++;
-        ingress_credits_received++;
-        if (ingress_first_credit == 0) begin
-          ingress_first_credit = release_cycles;
-          if (release_cycles > 5) begin
-            bench.fail($sformatf("first ing_credit %0d cycles after the reset ended", release_cycles - 1));
-          end
+      // first ing_credit, sampled at the 9th to 13th edge after the one
+      // that first sees the reset high; only the end of the window holds
+      // outside the reset_skew run
+      if (ing_credit === 1'b1 && ingress_first_credit == 0) begin
+        ingress_first_credit = release_cycles;
+        if (release_cycles > 14 || (bench.test_name == "reset_skew" && release_cycles < 10)) begin
+          bench.fail($sformatf("first ing_credit sampled %0d edges after the first edge with core_rst_n high, expected 9 to 13",
+                               release_cycles - 1));
         end
-        if (ingress_credits > INTAKE_ENTRIES) begin
-          bench.fail($sformatf("ing_credit gives %0d credits, more than the intake holds", ingress_credits));
-        end
-      end else if (ing_credit !== 1'b0) begin
+      end else if (ing_credit !== 1'b0 && ing_credit !== 1'b1) begin
         bench.fail("ing_credit unknown");
       end
-      if (release_cycles == 6 && ingress_first_credit == 0) begin
-        bench.fail("no ing_credit within 4 cycles of the reset");
-      end
-      if (release_cycles == 40 && ingress_sent == ingress_sent_at_release && ingress_credits != INTAKE_ENTRIES) begin
-        bench.fail($sformatf("%0d ing_credit pulses after the reset, expected %0d", ingress_credits, INTAKE_ENTRIES));
+      if (release_cycles == 15 && ingress_first_credit == 0) begin
+        bench.fail("no ing_credit within 13 cycles of the reset");
       end
 
       // egress links
@@ -227,12 +243,6 @@ module mcr_tb;
           if ($isunknown(copy)) begin
             bench.fail($sformatf("link %0d carries unknown data", g));
           end
-          if (receiver_outstanding[g] <= 0) begin
-            bench.fail($sformatf("link %0d sent without a credit", g));
-          end else begin
-            receiver_outstanding[g]--;
-          end
-          receiver_owed[g]++;
           copies_received[g]++;
           message = model.check_copy(g, copy);
           if (message != "") begin
@@ -259,40 +269,102 @@ module mcr_tb;
       end
     end
 
-    // next cycle
-    next_in_reset = core_reset_request > 0;
-    if (next_in_reset) begin
-      core_reset_request--;
-      core_rst_n <= 1'b0;
-    end else begin
-      core_rst_n <= 1'b1;
+    // ingress sender
+    if (!sender_rst_n) begin
+      ingress_credits = 0;
+      ingress_credits_received = 0;
+      ingress_sent_at_release = ingress_sent;
+      sender_release = 0;
+    end else if (bench_running) begin
+      sender_release++;
+      if (ing_credit === 1'b1 && sender_release > sender_count_delay) begin
+        ingress_credits++;
+        ingress_credits_received++;
+        if (ingress_credits > INTAKE_ENTRIES) begin
+          bench.fail($sformatf("ing_credit gives %0d credits, more than the intake holds", ingress_credits));
+        end
+      end
+      if (sender_release == 40 && ingress_sent == ingress_sent_at_release && ingress_credits != INTAKE_ENTRIES) begin
+        bench.fail($sformatf("%0d ing_credit pulses after the reset, expected %0d", ingress_credits, INTAKE_ENTRIES));
+      end
     end
 
-    if (!next_in_reset && bench_running && ingress_credits > 0 && ingress_queue.size() > 0) begin
+    // egress receivers: a copy that reaches a receiver in reset is dropped
+    for (int g = 0; g < 8; g++) begin
+      if (!receiver_rst_n[g]) begin
+        receiver_owed[g] = receiver_buffer[g];
+        receiver_outstanding[g] = 0;
+        receiver_occupied[g] = 0;
+        receiver_accepted[g] = 0;
+        receiver_timer[g] = 0;
+        receiver_release[g] = 0;
+      end else if (bench_running) begin
+        receiver_release[g]++;
+        if (egr_valid[g] === 1'b1) begin
+          receiver_accepted[g]++;
+          if (receiver_outstanding[g] <= 0 || receiver_occupied[g] >= receiver_buffer[g]) begin
+            bench.fail($sformatf("link %0d sent without a credit, into a receiver holding %0d of %0d entries", g,
+                                 receiver_occupied[g], receiver_buffer[g]));
+          end else begin
+            receiver_outstanding[g]--;
+            receiver_occupied[g]++;
+          end
+        end
+        if (!receiver_frozen[g]) begin
+          receiver_owed[g] += receiver_occupied[g];
+          receiver_occupied[g] = 0;
+        end
+      end
+    end
+
+    // next cycle
+    block_next_in_reset = core_reset_request > 0;
+    if (block_next_in_reset) begin
+      core_reset_request--;
+    end
+    reset_line = {reset_line[14:0], block_next_in_reset};
+    block_next_in_reset = reset_line[reset_lead];
+    core_rst_n <= !block_next_in_reset;
+    sender_rst_n <= !reset_line[reset_lead + sender_skew];
+    for (int g = 0; g < 8; g++) begin
+      receiver_rst_n[g] <= !reset_line[reset_lead + receiver_skew[g]];
+    end
+
+    // the sender drives only out of its own reset, and the block takes
+    // nothing that it samples with its reset low
+    sent = 1'b0;
+    if (sender_rst_n && bench_running && ingress_credits > 0 && ingress_queue.size() > 0 &&
+        (!block_next_in_reset || sender_skew != 0)) begin
       descriptor = ingress_queue.pop_front();
       ingress_credits--;
       ingress_sent++;
-      model.accept(descriptor);
+      if (!block_next_in_reset) begin
+        model.accept(descriptor);
+      end
       ing_valid <= 1'b1;
       ing_desc <= descriptor;
-    end else begin
+      sent = 1'b1;
+    end
+    if (!sent) begin
       ing_valid <= 1'b0;
       ing_desc <= {$urandom, $urandom, $urandom};
     end
 
+    // credits leave a receiver up to the cycle in which it enters reset,
+    // and reach the block credit_latency cycles later
     for (int g = 0; g < 8; g++) begin
-      if (!next_in_reset && bench_running && !receiver_hold[g] && receiver_owed[g] > 0 &&
-          receiver_timer[g] == 0 && receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
-        egr_credit[g] <= 1'b1;
+      credit_now[g] = 1'b0;
+      if (receiver_rst_n[g] && bench_running && receiver_release[g] > RECEIVER_FIRST_CREDIT && !receiver_hold[g] &&
+          receiver_owed[g] > 0 && receiver_timer[g] == 0 && receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
+        credit_now[g] = 1'b1;
         receiver_owed[g]--;
         receiver_outstanding[g]++;
         receiver_timer[g] = receiver_gap[g] - 1;
-      end else begin
-        egr_credit[g] <= 1'b0;
-        if (receiver_timer[g] > 0) begin
-          receiver_timer[g]--;
-        end
+      end else if (receiver_timer[g] > 0) begin
+        receiver_timer[g]--;
       end
+      credit_wire[g] = {credit_wire[g][6:0], credit_now[g]};
+      egr_credit[g] <= credit_wire[g][credit_latency[g]];
     end
   end
 
@@ -314,6 +386,7 @@ module mcr_tb;
     other = source == UNICAST ? MULTICAST : UNICAST;
     if (turn_first_cycle[link] < 0) begin
       turn_first_cycle[link] = int'(cycle);
+      turn_first_source[link] = source;
     end
     if (turn_source[link] == source) begin
       turn_length[link]++;
@@ -352,6 +425,7 @@ module mcr_tb;
     turn_length[link] = 0;
     turn_runs[link] = 0;
     turn_first_cycle[link] = -1;
+    turn_first_source[link] = 0;
     turn_watch[link] = 1'b1;
   endfunction
 
@@ -701,6 +775,8 @@ module mcr_tb;
     end
   endfunction
 
+  localparam int MIX_GROUP = 1600;
+
   // sustained workload: lists of 1 to 16 copies, one per port, nodes of a
   // list in consecutive numbers so that each hop changes bank
   task automatic test_workload();
@@ -752,6 +828,42 @@ module mcr_tb;
     wait_drain(60000);
     rate_watch = 1'b0;
     $display("FIGURE copy_rate %0.3f", copy_rate());
+  endtask
+
+  // mixed lengths within the sustained workload's: one 16-copy list, then
+  // fifteen lists of one copy on nodes of every bank, one descriptor
+  // offered each cycle
+  task automatic test_mix();
+    int nodes[$];
+    int ports[$];
+    real rate;
+
+    bench.node_range(100, 16, 1, nodes);
+    bench.shuffled_ports(ports);
+    bench.write_common_list(nodes, ports);
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, MIX_GROUP, nodes[0], 16);
+      for (int j = 1; j < 16; j++) begin
+        bench.set_entry(p, MIX_GROUP + j, nodes[j], 1);
+      end
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+
+    rate_watch = 1'b1;
+    for (int round = 0; round < 20; round++) begin
+      for (int j = 0; j < 16; j++) begin
+        send(bench.fresh_multicast(MIX_GROUP + j));
+      end
+    end
+    wait_drain(20000);
+    rate_watch = 1'b0;
+    rate = copy_rate();
+    $display("FIGURE copy_rate_mix %0.3f", rate);
+    if (rate < 0.9) begin
+      bench.fail($sformatf("copy rate %0.3f with one 16-copy list in sixteen, under 0.9", rate));
+    end
   endtask
 
   // one walk at a time
@@ -869,43 +981,29 @@ module mcr_tb;
 
   // weighted arbitration: copies wait on both sides of every link before
   // credits are released, then slow receivers
-  task automatic test_arbiter();
-    int nodes[$];
-    int ports[$];
-    int unicast_weights[8];
-    int multicast_weights[8];
+  // copies wait on both sides of every link before its receiver, held
+  // until then, returns credits; multicast arrives first, so each link
+  // that has both starts with a multicast turn
+  task automatic turn_phase(int group, int unicast_skip, int multicast_skip);
     int sequence_links[$];
     int unicast_stock[8];
+    int copies_before[8];
+    int credits_before;
     int left;
     int multicast_sent;
 
-    unicast_weights = '{0, 1, 0, 2, 1, 3, 0, 1};
-    multicast_weights = '{0, 0, 1, 1, 2, 0, 3, 1};
-    for (int p = 0; p < 8; p++) begin
-      bench.shuffled_ports(ports);
-      bench.node_range(700, 2, 1, nodes);
-      bench.write_list(p, nodes, ports, -1, -1);
-      bench.set_entry(p, 20, 700, p == 7 ? 0 : 2);
-    end
-    bench.write_groups(1'b0);
-    bench.table_idle();
-    run_jobs();
-    for (int g = 0; g < 8; g++) begin
-      bench.set_weight(g, unicast_weights[g], multicast_weights[g]);
-      bench.register_check(WEIGHT_BASE + 12'(4 * g));
-    end
-    run_jobs();
-
     // multicast first, few enough that the partitions take all of it
+    credits_before = ingress_credits_received;
+    copies_before = copies_received;
     multicast_sent = 10;
     for (int i = 0; i < multicast_sent; i++) begin
-      send(bench.fresh_multicast(20));
+      send(bench.fresh_multicast(group));
     end
     wait_sent(2000);
     core_cycles(300);
     for (int i = 0; i < 14; i++) begin
       for (int g = 0; g < 8; g++) begin
-        if (g != 6) begin
+        if (g != unicast_skip) begin
           send(bench.fresh_unicast(16 * g + $urandom % 16));
           sequence_links.push_back(g);
         end
@@ -913,13 +1011,13 @@ module mcr_tb;
     end
     core_cycles(600);
     for (int g = 0; g < 8; g++) begin
-      if (copies_received[g] != 0) begin
+      if (copies_received[g] != copies_before[g]) begin
         bench.fail($sformatf("link %0d sent before any credit", g));
       end
     end
 
     // descriptors that left the intake sit in the unicast queues
-    left = ingress_credits_received - INTAKE_ENTRIES - multicast_sent;
+    left = ingress_credits_received - credits_before - multicast_sent;
     $display("descriptors in unicast queues: %0d", left);
     if (left < 7) begin
       bench.fail($sformatf("only %0d unicast descriptors left the intake", left));
@@ -931,15 +1029,47 @@ module mcr_tb;
       unicast_stock[sequence_links[i]]++;
     end
     for (int g = 0; g < 8; g++) begin
-      turn_start(g, unicast_stock[g], g == 7 ? 0 : 8);
+      turn_start(g, unicast_stock[g], g == multicast_skip ? 0 : 8);
       receiver_hold[g] = 1'b0;
     end
     wait_drain(20000);
     for (int g = 0; g < 8; g++) begin
       turn_watch[g] = 1'b0;
-      $display("link %0d: turns of %0d and %0d, %0d runs", g, unicast_weights[g] + 1, multicast_weights[g] + 1,
+      $display("link %0d: turns of %0d and %0d, %0d runs", g, turn_size(g, UNICAST), turn_size(g, MULTICAST),
                turn_runs[g]);
+      if (turn_first_source[g] != (g == multicast_skip ? UNICAST : MULTICAST)) begin
+        bench.fail($sformatf("link %0d: first copy from source %0d, expected a multicast turn first", g,
+                             turn_first_source[g]));
+      end
     end
+  endtask
+
+  // weighted arbitration: copies wait on both sides of every link before
+  // credits are released, then slow receivers
+  task automatic test_arbiter();
+    int nodes[$];
+    int ports[$];
+    int unicast_weights[8];
+    int multicast_weights[8];
+
+    unicast_weights = '{0, 1, 0, 2, 1, 3, 0, 1};
+    multicast_weights = '{0, 0, 1, 1, 2, 0, 3, 1};
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(700, 2, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, -1);
+      bench.set_entry(p, 20, 700, p == 7 ? 0 : 2);
+      bench.set_entry(p, 21, 700, 2);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    for (int g = 0; g < 8; g++) begin
+      bench.set_weight(g, unicast_weights[g], multicast_weights[g]);
+      bench.register_check(WEIGHT_BASE + 12'(4 * g));
+    end
+    run_jobs();
+    turn_phase(20, 6, 7);
 
     // slow receivers, some stopping for a while
     for (int g = 0; g < 8; g++) begin
@@ -980,6 +1110,27 @@ module mcr_tb;
       receiver_hold[g] = 1'b0;
     end
     wait_drain(20000);
+
+    // straight after a core reset the weights are 0, so turns are of one
+    // copy each, and again once 0 is written over other weights; the reset
+    // also takes back the links' credits, so that copies can wait on both
+    // sides
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 8; g++) begin
+        receiver_hold[g] = 1'b1;
+      end
+      core_reset(20);
+      core_cycles(50);
+      if (pass == 1) begin
+        for (int g = 0; g < 8; g++) begin
+          bench.set_weight(g, unicast_weights[7 - g], multicast_weights[7 - g]);
+          bench.set_weight(g, 0, 0);
+          bench.register_check(WEIGHT_BASE + 12'(4 * g));
+        end
+        run_jobs();
+      end
+      turn_phase(21, -1, -1);
+    end
   endtask
 
   // bad nodes mid-list, and one behind a list's tail that no walk reads
@@ -1152,6 +1303,82 @@ module mcr_tb;
       bench.table_idle();
     end
     run_jobs();
+    fence_register_access();
+  endtask
+
+  // a core-register access with its wait states held to a bound above the
+  // specification's 5 to 12 hclk cycles, which back-to-back accesses may
+  // pass while the previous handshake finishes
+  localparam int CORE_ACCESS_WAITS = 16;
+
+  task automatic bounded_access(logic [11:0] address, bit write, logic [31:0] data, bit error_expected,
+                                output logic [31:0] value);
+    bit error;
+    bit aborted;
+    int waits;
+    string access;
+    access = write ? "write" : "read";
+    ahb_transfer(address, write, data, 3'd2, HTRANS_NONSEQ, error, value, waits, aborted);
+    if (verbose) begin
+      $display("%s of %h: %0d wait states", access, address, waits);
+    end
+    if (aborted || waits > CORE_ACCESS_WAITS) begin
+      bench.fail($sformatf("%s of %h took %0d wait states, more than %0d", access, address, waits, CORE_ACCESS_WAITS));
+    end
+    if (error != error_expected) begin
+      bench.fail($sformatf("%s of %h ended with %s", access, address, error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  // core registers answer while a fence waits behind a stalled link
+  task automatic fence_register_access();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int link;
+
+    link = 3;
+    receiver_hold[link] = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      send(bench.fresh_multicast(30));
+    end
+    core_cycles(400);
+    if (ingress_queue.size() == 0) begin
+      bench.fail("the intake took every descriptor, so no walk waits behind link 3");
+    end
+    bench.table_command(link, OP_FENCE, 1'b0);
+    run_jobs();
+
+    bounded_access(TBL_STATUS, 1'b0, 32'd0, 1'b0, value);
+    if (value !== 32'd1) begin
+      bench.fail($sformatf("TBL_STATUS %h while the fence waits behind link %0d", value, link));
+    end
+    bounded_access(CORE_STATUS, 1'b0, 32'd0, 1'b0, value);
+    model.register_read(CORE_STATUS, expected, mask);
+    if (value !== expected) begin
+      bench.fail($sformatf("CORE_STATUS reads %h during the fence, expected %h", value, expected));
+    end
+    bounded_access(PARITY_COUNT_BASE + 12'(4 * link), 1'b0, 32'd0, 1'b0, value);
+    if (value !== 32'd0) begin
+      bench.fail($sformatf("PARITY_COUNT%0d reads %h during the fence", link, value));
+    end
+    bounded_access(WEIGHT_BASE + 12'(4 * link), 1'b1, 32'h0000_0602, 1'b0, value);
+    model.register_write(WEIGHT_BASE + 12'(4 * link), 32'h0000_0602);
+    bounded_access(WEIGHT_BASE + 12'(4 * link), 1'b0, 32'd0, 1'b0, value);
+    if (value !== 32'h0000_0602) begin
+      bench.fail($sformatf("WEIGHT%0d reads %h during the fence, expected 00000602", link, value));
+    end
+    bounded_access(TBL_CMD, 1'b1, {25'd0, OP_NODE_READ, 1'b0, 3'(link)}, 1'b1, value);
+    bounded_access(TBL_STATUS, 1'b0, 32'd0, 1'b0, value);
+    if (value !== 32'd1) begin
+      bench.fail($sformatf("TBL_STATUS %h: the fence ended while link %0d was stalled", value, link));
+    end
+
+    // credits return, the fence ends and every copy arrives
+    receiver_hold[link] = 1'b0;
+    bench.table_idle();
+    run_jobs();
+    wait_drain(20000);
   endtask
 
   // core reset alone: in mid-traffic with the egress stalled, with a table
@@ -1272,6 +1499,87 @@ module mcr_tb;
     wait_drain(20000);
   endtask
 
+  // link partners out of step with the block's reset: the sender and the
+  // receivers leave it up to four cycles apart from the block, and credits
+  // take up to four cycles to arrive
+  task automatic skew_partners(int direction, int frozen_link);
+    for (int g = 0; g < 8; g++) begin
+      receiver_skew[g] = g % 2 == 0 ? -4 * direction : 4 * direction;
+      credit_latency[g] = (g / 2) % 2 == 0 ? 0 : 4;
+      receiver_buffer[g] = g == frozen_link ? 3 : 32;
+      receiver_frozen[g] = g == frozen_link;
+    end
+    sender_skew = 4 * direction;
+    sender_count_delay = 4;
+  endtask
+
+  task automatic test_reset_skew();
+    int nodes[$];
+    int ports[$];
+    int frozen_link;
+
+    for (int p = 0; p < 8; p++) begin
+      bench.shuffled_ports(ports);
+      bench.node_range(60, 6, 1, nodes);
+      bench.write_list(p, nodes, ports, -1, -1);
+      bench.set_entry(p, 50, 60, 6);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+    wait_drain(100);
+    reset_lead = 4;
+
+    // each extreme of skew, with one receiver of three entries that holds
+    // its copies: exactly three must reach it. That receiver leaves reset
+    // four cycles ahead of the block and its credits arrive at once, so its
+    // first credit comes as early as a receiver may send it
+    for (int direction = 1; direction >= -1; direction -= 2) begin
+      frozen_link = direction > 0 ? 4 : 5;
+      skew_partners(direction, frozen_link);
+      core_reset(16);
+      core_cycles(50);
+      for (int i = 0; i < 30; i++) begin
+        send(bench.fresh_multicast(50));
+        if (i % 3 == 0) begin
+          send(bench.fresh_unicast(16 * (i % 8) + i % 16));
+        end
+      end
+      core_cycles(600);
+      if (receiver_accepted[frozen_link] != 3) begin
+        bench.fail($sformatf("link %0d sent %0d copies into a receiver that announced 3 entries after the reset",
+                             frozen_link, receiver_accepted[frozen_link]));
+      end
+      receiver_frozen[frozen_link] = 1'b0;
+      wait_drain(20000);
+    end
+
+    // a short reset in flowing traffic, with small receiver buffers that
+    // return credits until they enter reset
+    skew_partners(1, -1);
+    for (int g = 0; g < 8; g++) begin
+      receiver_buffer[g] = 4 + g % 3;
+      receiver_gap[g] = 1 + g % 2;
+    end
+    core_reset(16);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 80; i++) begin
+        send(i % 4 == 0 ? bench.fresh_unicast($urandom % 128) : bench.fresh_multicast(50));
+      end
+      core_cycles(150);
+      if (round < 2) begin
+        if (ingress_queue.size() == 0) begin
+          bench.fail("traffic ran out before the reset");
+        end
+        for (int g = 0; g < 8; g++) begin
+          receiver_skew[g] = round == 0 ? receiver_skew[g] : -receiver_skew[g];
+        end
+        core_reset_request = 16;
+      end
+    end
+    wait_drain(20000);
+  endtask
+
   // hclk reset alone during table operations, with traffic flowing
   task automatic test_ahb_reset();
     int nodes[$];
@@ -1353,7 +1661,166 @@ module mcr_tb;
       run_jobs();
     end
     bench.table_read_check(3, OP_NODE_READ, 805);
+    hclk_reset_trials();
     wait_drain(40000);
+  endtask
+
+  // returns at the hclk edge after which the next edge falls in the given
+  // quarter of the core_clk period, past the processes of that edge
+  task automatic hclk_phase_wait(int quarter);
+    real phase;
+    for (int tries = 0; tries < 8; tries++) begin
+      @(posedge hclk);
+      phase = ($realtime + hclk_period_ns - core_period_ns / 2.0) / core_period_ns;
+      phase = phase - $floor(phase);
+      if (int'($floor(phase * 4.0)) % 4 == quarter) begin
+        break;
+      end
+    end
+    #(SKEW);
+  endtask
+
+  task automatic table_word_read(int partition, bit group, int address, output logic [63:0] word);
+    bench.stage(address, bench.staged_word);
+    bench.table_command(partition, group ? OP_GROUP_READ : OP_NODE_READ, 1'b0);
+    bench.table_idle();
+    bench.register_read(TBL_RDATA_LO);
+    run_jobs();
+    word[31:0] = job_value;
+    bench.register_read(TBL_RDATA_HI);
+    run_jobs();
+    word[63:32] = job_value;
+  endtask
+
+  // hresetn pulses for one hclk cycle, offset hclk cycles after the edge
+  // that samples the address phase of the access already submitted as id
+  task automatic cut_access(int id, int offset, output bit error, output bit aborted);
+    logic [31:0] read_data;
+    int waits;
+    wait (ahb_phase == 1 && ahb_submitted == id + 1);
+    repeat (offset) @(posedge hclk);
+    hresetn <= #(SKEW) 1'b0;
+    @(posedge hclk);
+    hresetn <= #(SKEW) 1'b1;
+    ahb_wait(id, error, read_data, waits, aborted);
+  endtask
+
+  // hresetn alone across a node write, a group write and a weight write, at
+  // offsets from the address phase to past the end of the access and at
+  // four phases of hclk against core_clk: each must leave the old or the new
+  // value whole, the old one if the reset fell on the address phase and the
+  // new one if the access ended OKAY
+  task automatic hclk_reset_trials();
+    logic [63:0] known [int];
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] read_word;
+    logic [31:0] value;
+    int kept [3];
+    int taken [3];
+    int partition;
+    int address;
+    int key;
+    int id;
+    int waits;
+    bit error;
+    bit aborted;
+    bit read_error;
+    bit read_aborted;
+    string names [3];
+
+    names = '{"node write", "group write", "weight write"};
+    for (int p = 0; p < 8; p++) begin
+      known[p * 1024 + 948 + p % 4] = node_word(p, p, 12'h3C0 | 12'(p), 20'h0_5A00 | 20'(p));
+      bench.node_write(p, 948 + p % 4, known[p * 1024 + 948 + p % 4]);
+      known[8192 + p * 512 + 300 + p % 2] = {16'h7100 | 16'(p), 16'h2200 | 16'(p), 16'h4400 | 16'(p), 16'h1800 | 16'(p)};
+      bench.stage(300 + p % 2, known[8192 + p * 512 + 300 + p % 2]);
+      bench.table_command(p, OP_GROUP_WRITE, 1'b0);
+    end
+    bench.table_idle();
+    run_jobs();
+
+    for (int kind = 0; kind < 3; kind++) begin
+      kept[kind] = 0;
+      taken[kind] = 0;
+      for (int offset = 0; offset <= 16; offset++) begin
+        partition = offset % 8;
+
+        // stage the new value, then the access that the reset cuts
+        if (kind < 2) begin
+          address = kind == 0 ? 948 + partition % 4 : 300 + partition % 2;
+          key = kind == 0 ? partition * 1024 + address : 8192 + partition * 512 + address;
+          old_word = known[key];
+          if (kind == 0) begin
+            new_word = node_word(offset, 15 - offset % 16, 12'hA00 | 12'(offset), {8'hC3, 4'h5, 8'(offset)});
+          end else begin
+            new_word = {16'hA000 | 16'(offset), 16'h5000 | 16'(offset), 16'h6000 | 16'(offset), 16'h9000 | 16'(offset)};
+          end
+          bench.stage(address, new_word);
+          run_jobs();
+          hclk_phase_wait((offset + 2 * kind) % 4);
+          id = ahb_submit(TBL_CMD, 1'b1, {25'd0, kind == 0 ? OP_NODE_WRITE : OP_GROUP_WRITE, 1'b0, 3'(partition)}, 3'd2,
+                          HTRANS_NONSEQ);
+        end else begin
+          old_word = {52'd0, model.weight_multicast[partition], 4'd0, model.weight_unicast[partition]};
+          new_word = {52'd0, 4'(offset + 5), 4'd0, 4'(offset + 9)};
+          hclk_phase_wait((offset + 1) % 4);
+          id = ahb_submit(WEIGHT_BASE + 12'(4 * partition), 1'b1, new_word[31:0], 3'd2, HTRANS_NONSEQ);
+        end
+        cut_access(id, offset, error, aborted);
+        if (error) begin
+          bench.fail($sformatf("%s to partition %0d ended with ERROR before hresetn at offset %0d", names[kind],
+                               partition, offset));
+        end
+
+        // read back after the table is idle
+        bench.table_idle();
+        run_jobs();
+        if (kind < 2) begin
+          table_word_read(partition, kind == 1, address, read_word);
+        end else begin
+          ahb_transfer(WEIGHT_BASE + 12'(4 * partition), 1'b0, 32'd0, 3'd2, HTRANS_NONSEQ, read_error, value, waits,
+                       read_aborted);
+          if (read_error || read_aborted) begin
+            bench.fail($sformatf("WEIGHT%0d read after hresetn ended with %s", partition,
+                                 read_error ? "ERROR" : "no response"));
+          end
+          read_word = {32'd0, value};
+        end
+        if (verbose) begin
+          $display("%s, partition %0d, hresetn at offset %0d: %s", names[kind], partition, offset,
+                   read_word == new_word ? "new" : (read_word == old_word ? "old" : "neither"));
+        end
+        if (read_word != old_word && read_word != new_word) begin
+          bench.fail($sformatf("%s in partition %0d cut by hresetn at offset %0d reads %h, neither the old %h nor the new %h",
+                               names[kind], partition, offset, read_word, old_word, new_word));
+        end else if (offset == 0 && read_word != old_word) begin
+          bench.fail($sformatf("%s in partition %0d took effect with hresetn on its address phase", names[kind], partition));
+        end else if (!aborted && read_word != new_word) begin
+          bench.fail($sformatf("%s in partition %0d ended OKAY before hresetn at offset %0d, yet reads the old value",
+                               names[kind], partition, offset));
+        end
+
+        // the model takes what was read
+        if (read_word == new_word) begin
+          taken[kind]++;
+        end else begin
+          kept[kind]++;
+        end
+        if (kind < 2) begin
+          known[key] = read_word;
+          model.table_word(partition, kind == 1, address, read_word);
+        end else begin
+          model.register_write(WEIGHT_BASE + 12'(4 * partition), read_word[31:0]);
+        end
+      end
+      $display("hresetn across a %s: old value kept %0d times, new value taken %0d times", names[kind], kept[kind],
+               taken[kind]);
+    end
+    for (int g = 0; g < 8; g++) begin
+      bench.register_check(WEIGHT_BASE + 12'(4 * g));
+    end
+    run_jobs();
   endtask
 
   // register map, reset values and every ERROR case
@@ -1473,6 +1940,7 @@ module mcr_tb;
 
     case (bench.test_name)
       "workload": test_workload();
+      "mix": test_mix();
       "hop": test_hop();
       "banks": test_banks();
       "long": test_long();
@@ -1482,6 +1950,7 @@ module mcr_tb;
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "registers": test_registers();
+      "reset_skew": test_reset_skew();
       default: bench.fail($sformatf("no test named %s", bench.test_name));
     endcase
 
