@@ -73,7 +73,15 @@ Both resets must be driven synchronously to their own clock, since the block
 samples them as ordinary inputs. They may be asserted alone, and the outcome
 of each is given in the interface specification, section Resets. The ingress
 sender and the eight egress receivers must be reset with ``core_rst_n``,
-because the credits on both sides restart from zero. After a core reset
+because the credits on both sides restart from zero. The reset may reach the
+block and these partners up to 4 core_clk cycles apart, and a credit pulse
+may take up to 4 cycles to reach its counter. A receiver must therefore send
+its first ``egr_credit`` no earlier than 8 cycles after it sees the reset
+end, and the sender must count ``ing_credit`` from at most 4 cycles after it
+sees the reset end. The block sends its first ``ing_credit`` 8 cycles after
+it sees the reset end. Both weights of every link are 0 after a core reset,
+which alternates single unicast and multicast copies until software writes
+them. After a core reset
 CORE_STATUS bit 0 is set and the weights and parity counts are back at their
 reset values. Software rewrites the weights and then clears the bit by
 writing 1. Table contents survive a core reset, but a table operation in
