@@ -1423,6 +1423,9 @@ module mcr_tb;
     end
     core_cycles(400);
 
+    // TBL_RDATA holds a word, to be cleared by the reset
+    bench.table_read_check(5, OP_NODE_READ, 46);
+
     // stage a write of node 47 in partition 5, which group 61 reaches
     new_word = node_word(48, 9, 12'hABC, 20'h12345);
     bench.stage(47, new_word);
@@ -1465,6 +1468,7 @@ module mcr_tb;
     bench.register_check(TBL_WDATA_LO);
     bench.register_check(TBL_WDATA_HI);
     bench.register_check(TBL_RDATA_LO);
+    bench.register_check(TBL_RDATA_HI);
     bench.register_check(TBL_STATUS);
 
     // the staged write survives the reset
@@ -1771,6 +1775,11 @@ module mcr_tb;
         if (error) begin
           bench.fail($sformatf("%s to partition %0d ended with ERROR before hresetn at offset %0d", names[kind],
                                partition, offset));
+        end
+        if (kind < 2) begin
+          bench.register_check(TBL_ADDR);
+          bench.register_check(TBL_WDATA_LO);
+          bench.register_check(TBL_WDATA_HI);
         end
 
         // read back after the table is idle
