@@ -1152,6 +1152,11 @@ module mcr_tb;
       bench.node_range(230, 6, 1, nodes);
       bench.write_list(p, nodes, ports, -1, -1);
       bench.set_entry(p, 42, 230, 6);
+      for (int b = 0; b < 4; b++) begin
+        bench.node_range(260 + b, 1, 1, nodes);
+        bench.write_list(p, nodes, ports, 0, 264);
+        bench.set_entry(p, 44 + b, 260 + b, 2);
+      end
     end
     bench.write_groups(1'b0);
     bench.table_idle();
@@ -1168,6 +1173,15 @@ module mcr_tb;
         2: send(bench.fresh_multicast(42));
         default: send(bench.fresh_unicast($urandom % 128));
       endcase
+    end
+
+    // a bad first node in each bank of every partition
+    for (int i = 0; i < 3; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        send(bench.fresh_multicast(44 + b));
+        send(bench.fresh_multicast(42));
+        bad_count++;
+      end
     end
     wait_drain(20000);
     $display("walks ended on a bad node: %0d per partition", bad_count);
