@@ -712,6 +712,11 @@ module mcr_tb;
 
   // every expected copy has arrived, and nothing else follows
   task automatic wait_drain(int timeout);
+    wait_copies(timeout);
+    core_cycles(200);
+  endtask
+
+  task automatic wait_copies(int timeout);
     int waited;
     waited = 0;
     while (ingress_queue.size() > 0 || model.total_outstanding() > 0) begin
@@ -728,7 +733,6 @@ module mcr_tb;
         return;
       end
     end
-    core_cycles(200);
   endtask
 
   task automatic pulse_hresetn();
@@ -959,6 +963,12 @@ module mcr_tb;
     for (int p = 0; p < 8; p++) begin
       bench.set_entry(p, 12, nodes[39], 24);
       bench.set_entry(p, 13, nodes[0], 63);
+      for (int g = 0; g < 8; g++) begin
+        bench.set_entry(p, STALL_GROUP + g, nodes[0], p == g ? 63 : 1);
+        bench.set_entry(p, PROBE_GROUP + g, nodes[0], p == g ? 0 : 1);
+        bench.set_entry(p, WAIT_GROUP + g, nodes[0], p == g ? 42 : 0);
+        bench.set_entry(p, QUEUE_GROUP + g, nodes[0], p == g ? 1 : 0);
+      end
     end
     bench.write_groups(1'b0);
     bench.table_idle();
@@ -977,6 +987,59 @@ module mcr_tb;
     wait_drain(20000);
     $display("FIGURE copy_rate_63 %0.3f", copy_rate());
     rate_watch = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      single_link_stall(g);
+    end
+  endtask
+
+  // one link stalled: its credits go to unicast copies, a 63-copy walk
+  // fills the ring, a 42-copy walk cannot start in what is left of a ring
+  // of up to 96 slots, and a third descriptor waits behind it. Descriptors
+  // with no copy in that partition must then still pass until the
+  // partition's 16 entries are used, and no further
+  localparam int STALL_GROUP = 32;
+  localparam int PROBE_GROUP = 40;
+  localparam int WAIT_GROUP = 48;
+  localparam int QUEUE_GROUP = 56;
+
+  task automatic single_link_stall(int link);
+    int probe_link;
+    int copies_before;
+    int passed;
+    int waited;
+
+    receiver_hold[link] = 1'b1;
+    for (int i = 0; i < receiver_outstanding[link] + 8; i++) begin
+      send(bench.fresh_unicast(16 * link + i % 16));
+    end
+    wait_sent(1000);
+    core_cycles(60);
+    send(bench.fresh_multicast(STALL_GROUP + link));
+    send(bench.fresh_multicast(WAIT_GROUP + link));
+    send(bench.fresh_multicast(QUEUE_GROUP + link));
+    probe_link = (link + 1) % 8;
+    waited = 0;
+    while (model.copies_outstanding(probe_link) > 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(60);
+
+    copies_before = copies_received[probe_link];
+    for (int i = 0; i < 30; i++) begin
+      send(bench.fresh_multicast(PROBE_GROUP + link));
+    end
+    core_cycles(100);
+    passed = copies_received[probe_link] - copies_before;
+    if (verbose) begin
+      $display("link %0d stalled: %0d descriptors passed partition %0d's intake", link, passed, link);
+    end
+    if (passed < 14 || passed > 16) begin
+      bench.fail($sformatf("link %0d stalled: %0d descriptors passed the intake of partition %0d, expected 14 to 16",
+                           link, passed, link));
+    end
+    receiver_hold[link] = 1'b0;
+    wait_copies(20000);
   endtask
 
   // weighted arbitration: copies wait on both sides of every link before
