@@ -1381,6 +1381,26 @@ module mcr_tb;
     end
     run_jobs();
     fence_register_access();
+    fence_counts();
+  endtask
+
+  // fences with nothing pending in every partition, 21 and 42 walks after
+  // a core reset, so that a count of walks kept modulo 64 has each bit 0 at
+  // one fence and 1 at the other
+  task automatic fence_counts();
+    core_reset(20);
+    core_cycles(50);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 21; i++) begin
+        send(bench.fresh_multicast(30));
+      end
+      wait_drain(4000);
+      for (int p = 0; p < 8; p++) begin
+        bench.table_command(p, OP_FENCE, 1'b0);
+        bench.table_idle();
+      end
+      run_jobs();
+    end
   endtask
 
   // a core-register access with its wait states held to a bound above the
