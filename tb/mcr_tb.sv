@@ -1422,8 +1422,10 @@ module mcr_tb;
     if (aborted || waits > CORE_ACCESS_WAITS) begin
       bench.fail($sformatf("%s of %h took %0d wait states, more than %0d", access, address, waits, CORE_ACCESS_WAITS));
     end
-    if (error != error_expected) begin
-      bench.fail($sformatf("%s of %h ended with %s", access, address, error ? "ERROR" : "OKAY"));
+    if (error && !error_expected) begin
+      bench.fail($sformatf("%s of %h ended with ERROR", access, address));
+    end else if (!error && error_expected) begin
+      bench.fail($sformatf("%s of %h ended with OKAY, expected ERROR", access, address));
     end
   endtask
 
