@@ -185,8 +185,7 @@ module mcr_tb;
     end
   end
 
-  // core_clk side: the block's view of its ports, then the sender and the
-  // receivers, each on its own reset
+  // core_clk side: block ports, ingress sender, egress receivers
   always @(posedge core_clk) begin
     bit block_next_in_reset;
     bit sent;
@@ -220,9 +219,9 @@ module mcr_tb;
       core_in_reset = 1'b0;
       release_cycles++;
 
-      // first ing_credit, sampled at the 9th to 13th edge after the one
-      // that first sees the reset high; only the end of the window holds
-      // outside the reset_skew run
+      // the first ing_credit is due at the 9th to 13th edge after the one
+      // that first sees the reset high. Other runs hold only the end of the
+      // window, so that they stay clear of the reset_skew run's miss
       if (ing_credit === 1'b1 && ingress_first_credit == 0) begin
         ingress_first_credit = release_cycles;
         if (release_cycles > 14 || (bench.test_name == "reset_skew" && release_cycles < 10)) begin
@@ -289,7 +288,7 @@ module mcr_tb;
       end
     end
 
-    // egress receivers: a copy that reaches a receiver in reset is dropped
+    // egress receivers, which drop a copy that arrives during their reset
     for (int g = 0; g < 8; g++) begin
       if (!receiver_rst_n[g]) begin
         receiver_owed[g] = receiver_buffer[g];
@@ -834,9 +833,7 @@ module mcr_tb;
     $display("FIGURE copy_rate %0.3f", copy_rate());
   endtask
 
-  // mixed lengths within the sustained workload's: one 16-copy list, then
-  // fifteen lists of one copy on nodes of every bank, one descriptor
-  // offered each cycle
+  // one 16-copy list in every sixteen descriptors
   task automatic test_mix();
     int nodes[$];
     int ports[$];
@@ -1044,9 +1041,9 @@ module mcr_tb;
 
   // weighted arbitration: copies wait on both sides of every link before
   // credits are released, then slow receivers
-  // copies wait on both sides of every link before its receiver, held
-  // until then, returns credits; multicast arrives first, so each link
-  // that has both starts with a multicast turn
+  // copies wait on both sides of every link before its held receiver
+  // returns credits. Multicast copies wait alone first, so a link with both
+  // sources starts with a multicast turn
   task automatic turn_phase(int group, int unicast_skip, int multicast_skip);
     int sequence_links[$];
     int unicast_stock[8];
@@ -1174,10 +1171,9 @@ module mcr_tb;
     end
     wait_drain(20000);
 
-    // straight after a core reset the weights are 0, so turns are of one
-    // copy each, and again once 0 is written over other weights; the reset
-    // also takes back the links' credits, so that copies can wait on both
-    // sides
+    // turns of one copy each after a core reset, with no weight written
+    // and with 0:0 written over other weights. The reset also takes back
+    // the links' credits, so that copies can wait on both sides
     for (int pass = 0; pass < 2; pass++) begin
       for (int g = 0; g < 8; g++) begin
         receiver_hold[g] = 1'b1;
@@ -1602,9 +1598,8 @@ module mcr_tb;
     wait_drain(20000);
   endtask
 
-  // link partners out of step with the block's reset: the sender and the
-  // receivers leave it up to four cycles apart from the block, and credits
-  // take up to four cycles to arrive
+  // link partners up to four cycles out of step with the block's reset,
+  // and credits up to four cycles late
   task automatic skew_partners(int direction, int frozen_link);
     for (int g = 0; g < 8; g++) begin
       receiver_skew[g] = g % 2 == 0 ? -4 * direction : 4 * direction;
@@ -1808,11 +1803,9 @@ module mcr_tb;
     ahb_wait(id, error, read_data, waits, aborted);
   endtask
 
-  // hresetn alone across a node write, a group write and a weight write, at
-  // offsets from the address phase to past the end of the access and at
-  // four phases of hclk against core_clk: each must leave the old or the new
-  // value whole, the old one if the reset fell on the address phase and the
-  // new one if the access ended OKAY
+  // hresetn across node, group and weight writes. A cut write leaves the
+  // old or the new value whole, the old one if the reset fell on the
+  // address phase and the new one if the write had ended OKAY
   task automatic hclk_reset_trials();
     logic [63:0] known [int];
     logic [63:0] old_word;
