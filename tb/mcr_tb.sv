@@ -185,8 +185,7 @@ module mcr_tb;
     end
   end
 
-  // core_clk side: the block's view of its ports, then the sender and the
-  // receivers, each on its own reset
+  // core_clk side: block ports, ingress sender, egress receivers
   always @(posedge core_clk) begin
     bit block_next_in_reset;
     bit sent;
@@ -220,9 +219,9 @@ module mcr_tb;
       core_in_reset = 1'b0;
       release_cycles++;
 
-      // first ing_credit, sampled at the 9th to 13th edge after the one
-      // that first sees the reset high; only the end of the window holds
-      // outside the reset_skew run
+      // the first ing_credit is due at the 9th to 13th edge after the one
+      // that first sees the reset high. Other runs hold only the end of the
+      // window, so that they stay clear of the reset_skew run's miss
       if (ing_credit === 1'b1 && ingress_first_credit == 0) begin
         ingress_first_credit = release_cycles;
         if (release_cycles > 14 || (bench.test_name == "reset_skew" && release_cycles < 10)) begin
@@ -289,7 +288,7 @@ module mcr_tb;
       end
     end
 
-    // egress receivers: a copy that reaches a receiver in reset is dropped
+    // egress receivers, which drop a copy that arrives during their reset
     for (int g = 0; g < 8; g++) begin
       if (!receiver_rst_n[g]) begin
         receiver_owed[g] = receiver_buffer[g];
@@ -712,6 +711,11 @@ module mcr_tb;
 
   // every expected copy has arrived, and nothing else follows
   task automatic wait_drain(int timeout);
+    wait_copies(timeout);
+    core_cycles(200);
+  endtask
+
+  task automatic wait_copies(int timeout);
     int waited;
     waited = 0;
     while (ingress_queue.size() > 0 || model.total_outstanding() > 0) begin
@@ -728,7 +732,6 @@ module mcr_tb;
         return;
       end
     end
-    core_cycles(200);
   endtask
 
   task automatic pulse_hresetn();
@@ -830,9 +833,7 @@ module mcr_tb;
     $display("FIGURE copy_rate %0.3f", copy_rate());
   endtask
 
-  // mixed lengths within the sustained workload's: one 16-copy list, then
-  // fifteen lists of one copy on nodes of every bank, one descriptor
-  // offered each cycle
+  // one 16-copy list in every sixteen descriptors
   task automatic test_mix();
     int nodes[$];
     int ports[$];
@@ -959,6 +960,12 @@ module mcr_tb;
     for (int p = 0; p < 8; p++) begin
       bench.set_entry(p, 12, nodes[39], 24);
       bench.set_entry(p, 13, nodes[0], 63);
+      for (int g = 0; g < 8; g++) begin
+        bench.set_entry(p, STALL_GROUP + g, nodes[0], p == g ? 63 : 1);
+        bench.set_entry(p, PROBE_GROUP + g, nodes[0], p == g ? 0 : 1);
+        bench.set_entry(p, WAIT_GROUP + g, nodes[0], p == g ? 42 : 0);
+        bench.set_entry(p, QUEUE_GROUP + g, nodes[0], p == g ? 1 : 0);
+      end
     end
     bench.write_groups(1'b0);
     bench.table_idle();
@@ -977,13 +984,66 @@ module mcr_tb;
     wait_drain(20000);
     $display("FIGURE copy_rate_63 %0.3f", copy_rate());
     rate_watch = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      single_link_stall(g);
+    end
+  endtask
+
+  // one link stalled: its credits go to unicast copies, a 63-copy walk
+  // fills the ring, a 42-copy walk cannot start in what is left of a ring
+  // of up to 96 slots, and a third descriptor waits behind it. Descriptors
+  // with no copy in that partition must then still pass until the
+  // partition's 16 entries are used, and no further
+  localparam int STALL_GROUP = 32;
+  localparam int PROBE_GROUP = 40;
+  localparam int WAIT_GROUP = 48;
+  localparam int QUEUE_GROUP = 56;
+
+  task automatic single_link_stall(int link);
+    int probe_link;
+    int copies_before;
+    int passed;
+    int waited;
+
+    receiver_hold[link] = 1'b1;
+    for (int i = 0; i < receiver_outstanding[link] + 8; i++) begin
+      send(bench.fresh_unicast(16 * link + i % 16));
+    end
+    wait_sent(1000);
+    core_cycles(60);
+    send(bench.fresh_multicast(STALL_GROUP + link));
+    send(bench.fresh_multicast(WAIT_GROUP + link));
+    send(bench.fresh_multicast(QUEUE_GROUP + link));
+    probe_link = (link + 1) % 8;
+    waited = 0;
+    while (model.copies_outstanding(probe_link) > 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(60);
+
+    copies_before = copies_received[probe_link];
+    for (int i = 0; i < 30; i++) begin
+      send(bench.fresh_multicast(PROBE_GROUP + link));
+    end
+    core_cycles(100);
+    passed = copies_received[probe_link] - copies_before;
+    if (verbose) begin
+      $display("link %0d stalled: %0d descriptors passed partition %0d's intake", link, passed, link);
+    end
+    if (passed < 14 || passed > 16) begin
+      bench.fail($sformatf("link %0d stalled: %0d descriptors passed the intake of partition %0d, expected 14 to 16",
+                           link, passed, link));
+    end
+    receiver_hold[link] = 1'b0;
+    wait_copies(20000);
   endtask
 
   // weighted arbitration: copies wait on both sides of every link before
   // credits are released, then slow receivers
-  // copies wait on both sides of every link before its receiver, held
-  // until then, returns credits; multicast arrives first, so each link
-  // that has both starts with a multicast turn
+  // copies wait on both sides of every link before its held receiver
+  // returns credits. Multicast copies wait alone first, so a link with both
+  // sources starts with a multicast turn
   task automatic turn_phase(int group, int unicast_skip, int multicast_skip);
     int sequence_links[$];
     int unicast_stock[8];
@@ -1111,10 +1171,9 @@ module mcr_tb;
     end
     wait_drain(20000);
 
-    // straight after a core reset the weights are 0, so turns are of one
-    // copy each, and again once 0 is written over other weights; the reset
-    // also takes back the links' credits, so that copies can wait on both
-    // sides
+    // turns of one copy each after a core reset, with no weight written
+    // and with 0:0 written over other weights. The reset also takes back
+    // the links' credits, so that copies can wait on both sides
     for (int pass = 0; pass < 2; pass++) begin
       for (int g = 0; g < 8; g++) begin
         receiver_hold[g] = 1'b1;
@@ -1152,6 +1211,11 @@ module mcr_tb;
       bench.node_range(230, 6, 1, nodes);
       bench.write_list(p, nodes, ports, -1, -1);
       bench.set_entry(p, 42, 230, 6);
+      for (int b = 0; b < 4; b++) begin
+        bench.node_range(260 + b, 1, 1, nodes);
+        bench.write_list(p, nodes, ports, 0, 264);
+        bench.set_entry(p, 44 + b, 260 + b, 2);
+      end
     end
     bench.write_groups(1'b0);
     bench.table_idle();
@@ -1168,6 +1232,15 @@ module mcr_tb;
         2: send(bench.fresh_multicast(42));
         default: send(bench.fresh_unicast($urandom % 128));
       endcase
+    end
+
+    // a bad first node in each bank of every partition
+    for (int i = 0; i < 3; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        send(bench.fresh_multicast(44 + b));
+        send(bench.fresh_multicast(42));
+        bad_count++;
+      end
     end
     wait_drain(20000);
     $display("walks ended on a bad node: %0d per partition", bad_count);
@@ -1304,6 +1377,26 @@ module mcr_tb;
     end
     run_jobs();
     fence_register_access();
+    fence_counts();
+  endtask
+
+  // fences with nothing pending in every partition, 21 and 42 walks after
+  // a core reset, so that a count of walks kept modulo 64 has each bit 0 at
+  // one fence and 1 at the other
+  task automatic fence_counts();
+    core_reset(20);
+    core_cycles(50);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 21; i++) begin
+        send(bench.fresh_multicast(30));
+      end
+      wait_drain(4000);
+      for (int p = 0; p < 8; p++) begin
+        bench.table_command(p, OP_FENCE, 1'b0);
+        bench.table_idle();
+      end
+      run_jobs();
+    end
   endtask
 
   // a core-register access with its wait states held to a bound above the
@@ -1325,8 +1418,10 @@ module mcr_tb;
     if (aborted || waits > CORE_ACCESS_WAITS) begin
       bench.fail($sformatf("%s of %h took %0d wait states, more than %0d", access, address, waits, CORE_ACCESS_WAITS));
     end
-    if (error != error_expected) begin
-      bench.fail($sformatf("%s of %h ended with %s", access, address, error ? "ERROR" : "OKAY"));
+    if (error && !error_expected) begin
+      bench.fail($sformatf("%s of %h ended with ERROR", access, address));
+    end else if (!error && error_expected) begin
+      bench.fail($sformatf("%s of %h ended with OKAY, expected ERROR", access, address));
     end
   endtask
 
@@ -1423,6 +1518,9 @@ module mcr_tb;
     end
     core_cycles(400);
 
+    // TBL_RDATA holds a word, to be cleared by the reset
+    bench.table_read_check(5, OP_NODE_READ, 46);
+
     // stage a write of node 47 in partition 5, which group 61 reaches
     new_word = node_word(48, 9, 12'hABC, 20'h12345);
     bench.stage(47, new_word);
@@ -1465,6 +1563,7 @@ module mcr_tb;
     bench.register_check(TBL_WDATA_LO);
     bench.register_check(TBL_WDATA_HI);
     bench.register_check(TBL_RDATA_LO);
+    bench.register_check(TBL_RDATA_HI);
     bench.register_check(TBL_STATUS);
 
     // the staged write survives the reset
@@ -1499,9 +1598,8 @@ module mcr_tb;
     wait_drain(20000);
   endtask
 
-  // link partners out of step with the block's reset: the sender and the
-  // receivers leave it up to four cycles apart from the block, and credits
-  // take up to four cycles to arrive
+  // link partners up to four cycles out of step with the block's reset,
+  // and credits up to four cycles late
   task automatic skew_partners(int direction, int frozen_link);
     for (int g = 0; g < 8; g++) begin
       receiver_skew[g] = g % 2 == 0 ? -4 * direction : 4 * direction;
@@ -1705,11 +1803,9 @@ module mcr_tb;
     ahb_wait(id, error, read_data, waits, aborted);
   endtask
 
-  // hresetn alone across a node write, a group write and a weight write, at
-  // offsets from the address phase to past the end of the access and at
-  // four phases of hclk against core_clk: each must leave the old or the new
-  // value whole, the old one if the reset fell on the address phase and the
-  // new one if the access ended OKAY
+  // hresetn across node, group and weight writes. A cut write leaves the
+  // old or the new value whole, the old one if the reset fell on the
+  // address phase and the new one if the write had ended OKAY
   task automatic hclk_reset_trials();
     logic [63:0] known [int];
     logic [63:0] old_word;
@@ -1771,6 +1867,11 @@ module mcr_tb;
         if (error) begin
           bench.fail($sformatf("%s to partition %0d ended with ERROR before hresetn at offset %0d", names[kind],
                                partition, offset));
+        end
+        if (kind < 2) begin
+          bench.register_check(TBL_ADDR);
+          bench.register_check(TBL_WDATA_LO);
+          bench.register_check(TBL_WDATA_HI);
         end
 
         // read back after the table is idle
