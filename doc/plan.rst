@@ -565,6 +565,14 @@ to whole sites). The core height is six macros and five gaps of 0.096 um
 between them, rounded up to whole rows. A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
+Three changes followed the freeze, each for a finding of the second review
+(design review R12 and R14) and its failing testbench run: walk contexts
+that free at the last node with a FIFO of walk records (commit 0743fc6),
+the wait before the first ``ing_credit`` (commit 62888fc), and 40 walk
+records with 18 contexts (commit 321c394), the last change under ``rtl/``.
+The outline was kept, and the partition fills it to 52.0% at the floorplan
+with 20,981 synthesized cells.
+
 Checks of the targets
 ---------------------
 
