@@ -24,6 +24,16 @@ done
 $SYNTH_EXE ref --top "$EQUIV_TOP" $libraries $removed \
   --findings "$work/in/reference.found" -o "$work/in/reference.v" $EQUIV_RTL
 
+# An x of the reference is free by default, so the netlist must match whatever it holds. Where the
+# reference itself names its x (reads past the end of an array that the pointers never reach), those may
+# take any value that serves, as in synthesis.
+golden_x=free
+if grep -q '^x ' "$work/in/reference.found"; then
+  golden_x=dont_care
+  echo "reference x taken as don't care:"
+  grep '^x ' "$work/in/reference.found"
+fi
+
 constants=""
 for pair in $EQUIV_CONSTANTS; do
   constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
@@ -38,7 +48,7 @@ verilog_design1_top: $EQUIV_TOP
 verilog_design2_top: $EQUIV_TOP
 liberty_files: [${library_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clocks]
 constants: {$constants}
