@@ -921,6 +921,9 @@ module mcr_tb;
         bench.set_entry(p, groups[k], lists[k][0], lists[k].size());
       end
     end
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, 7, lists[2][0], 3);
+    end
     bench.write_groups(1'b0);
     bench.table_idle();
     run_jobs();
@@ -935,6 +938,7 @@ module mcr_tb;
       end
     end
     wait_drain(8000);
+    context_burst(groups[2], 7);
 
     // walks of three banks meet in bank 0 and 1 with the egress slowed
     for (int g = 0; g < 8; g++) begin
@@ -947,6 +951,21 @@ module mcr_tb;
       end
     end
     wait_drain(20000);
+  endtask
+
+  // every walk context busy at once. All nodes sit in bank 0, which reads
+  // one node per cycle, so walks last longer than dispatch takes to start
+  // them and pile up. Eighteen 4-copy walks fill the 72-slot ring exactly,
+  // and 3-copy walks leave slots spare, so that dispatch waits for a context
+  task automatic context_burst(int four_copy_group, int three_copy_group);
+    for (int i = 0; i < 20; i++) begin
+      send(bench.fresh_multicast(four_copy_group));
+    end
+    wait_copies(4000);
+    for (int i = 0; i < 30; i++) begin
+      send(bench.fresh_multicast(three_copy_group));
+    end
+    wait_drain(4000);
   endtask
 
   // lists of 24 and 63 copies, longer than the ring holds at full rate
