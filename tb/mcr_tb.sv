@@ -2015,6 +2015,26 @@ module mcr_tb;
       bench.table_read_check(p, OP_GROUP_READ, 77);
     end
     bench.register_check(TBL_STATUS);
+    node_read_patterns(0);
+  endtask
+
+  // node reads from each bank, a word in the lower macro and its complement
+  // above the reserved bits in the upper one, so that bits 17 to 63 of the
+  // read path are seen at 0 and at 1. The complement has odd parity, which a
+  // node that no walk reaches may hold, and its read must not count
+  task automatic node_read_patterns(int partition);
+    logic [63:0] word;
+    for (int b = 0; b < 4; b++) begin
+      word = node_word(341 + b, 5 + b, 12'h5A3 ^ 12'(b), 20'hC3A5C ^ 20'(b));
+      bench.node_write(partition, 448 + b, word);
+      bench.node_write(partition, 960 + b, word ^ {47'h7FFF_FFFF_FFFF, 17'd0});
+    end
+    bench.table_idle();
+    for (int b = 0; b < 4; b++) begin
+      bench.table_read_check(partition, OP_NODE_READ, 448 + b);
+      bench.table_read_check(partition, OP_NODE_READ, 960 + b);
+    end
+    run_jobs();
   endtask
 
   // watchdog
