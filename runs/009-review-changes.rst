@@ -56,4 +56,4 @@ the east column, with the crosstalk buffering of the router's repair on
    router violation.
 
 Flat timing of that layout: func setup +30.2 ps at SS, hold +36.3 ps at SS
-and +8.9 ps at FF, shift hold +2.1 ps at FF.
+and +8.9 ps at FF, shift hold +8.9 ps at FF.

@@ -92,3 +92,21 @@ each run that decided something is linked in the first column.
      - 0
      - 0
      - 7,357
+   * - `009-review-changes <009-review-changes.rst>`_
+     - partition
+     - routed, GDS
+     - +47.1 (flow's report)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 
+   * - `009-review-changes <009-review-changes.rst>`_
+     - top
+     - routed, GDS
+     - flat +30.2
+     - 0
+     - flat +8.9 (FF)
+     - 1 track into the reserve, 0 edges short
+     - 0
+     - 
