@@ -110,3 +110,21 @@ each run that decided something is linked in the first column.
      - 1 track into the reserve, 0 edges short
      - 0
      - 
+   * - `010-clean-signoff <010-clean-signoff.rst>`_
+     - partition
+     - sign-off, PASS
+     - +61.5
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,775
+   * - `010-clean-signoff <010-clean-signoff.rst>`_
+     - top
+     - sign-off, PASS
+     - +52.3
+     - 0
+     - +8.9 (FF)
+     - 1 track into the reserve, 0 edges short
+     - 0
+     - 7,182

@@ -23,84 +23,107 @@ egress logic at the east end.
 Targets and results
 -------------------
 
-Figures come from the runs recorded in [runs/](runs/index.rst), on the
-commit named in the status below. SS is 0.63 V and 100 C, FF the fast corner.
+Figures come from the runs recorded in [runs/](runs/index.rst), named in
+each row, on the commit named in the status below. SS is 0.63 V and 100 C,
+FF the fast corner.
 
 | target | limit | partition (`mcr_part`) | top (`mcr_top`) |
 |---|---|---|---|
-| setup, core_clk, func, SS, 5% OCV | met | +79.2 ps | +37.2 ps |
-| setup, hclk, func, SS | met | no hclk | met (within the +37.2 ps worst) |
-| setup, shift mode (100 MHz), SS | met | +3.643 ns | +1.821 ns |
-| hold, SS and FF | met | +38.5 ps SS, +14.0 ps FF | +31.7 ps SS, +5.95 ps FF |
-| flat timing, both levels | met | | setup +34.0 ps SS, hold +5.3 ps FF |
-| SLVT share of cells | at most 35% | 3.3% | 0% |
-| static IR drop | 0.8% partition, 2.2% top | 0.21% | 1.61% VDD, 1.96% VSS |
+| setup, core_clk, func, SS, 5% OCV | met | +61.5 ps (run 010) | +52.3 ps (run 010) |
+| setup, shift mode (100 MHz), SS | met | +3.642 ns (run 010) | +1.818 ns (run 010) |
+| hold, SS and FF | met | +44.2 ps SS, +12.4 ps FF (run 010) | +41.2 ps SS, +8.9 ps FF (run 010) |
+| flat timing, both levels | met | | setup +30.2 ps SS, hold +8.9 ps FF in both modes (run 010) |
+| SLVT share of cells | at most 35% | 2.3% of 27,699 placed cells (run 010) | 0% of 41,241 (run 010) |
+| static IR drop | 0.8% partition, 2.2% top | 0.27% (run 010) | 1.95% (13.7 mV, run 010) |
 | hop latency, uncontended | at most 4 cycles | 4 cycles (bench run `hop`) | same run |
 | copy rate, sustained workload | at least 0.9 copies per cycle per partition | 0.998 (bench run `workload`) | same run |
-| copy rate, 24- and 63-copy lists | reported | 0.828 and 0.337 (bench run `long`) | same run |
+| copy rate, one 16-copy list in every 16 | at least 0.9 | 1.000 (bench run `mix`) | same run |
+| copy rate, 24- and 63-copy lists | reported | 0.72 and 0.288 (bench run `long`) | same run |
 | 256x64 instances | none | none in netlist, DEF and GDS | none in netlist, DEF and GDS |
-| synthesized cells | at most 44,000 / 30,000 | 21,303 | 23,302 of its own |
-| block | about 191,000 cells, 96 macros | | 193,726 synthesized cells (8 x 21,303 + 23,302), 96 macros |
-| outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, 51.7% at the floorplan | 626 x 312.12 um, channels 9.936 um |
-| sign-off verdict | SIGNOFF PASS | PASS (run 005) | not signed off, see Status |
+| synthesized cells | at most 44,000 / 30,000 | 20,969 | 23,347 of its own |
+| block | about 191,000 cells, 96 macros | | 191,063 logic cells as sign-off counts them (8 x 20,965 + 23,343), 96 macros |
+| outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, 52.0% at the floorplan | 626 x 312.12 um, channels 9.936 um |
+| sign-off verdict | SIGNOFF PASS | PASS (run 010) | PASS (run 010) |
 
 All timing is with extracted parasitics and propagated clocks on the routed
-databases (runs 004 and 006). The macro has a typical-only view, so its
-timing and power, and the IR figures, are estimates.
+databases. The macro has a typical-only view, so its timing and power, and
+the IR figures, are estimates.
 
 Status
 ------
 
-The figures above come from the layouts built at commit 3afe8b2 and the runs
-recorded under `runs/`.
+The layouts and sign-off figures come from run 010, a clean `make signoff`
+of commit eb0cea7, which built both levels from an empty `build/`. Later
+commits change only the testbench (aeb80c3 and 38dfade, tests that catch
+more mutants), the equivalence job (05b5cf9), the pending list (2f963d5) and
+the documents. The top's whole sign-off ran again at 2f963d5 on the same
+build, and the partition's testbench checks (design, bench, coverage,
+gatesim, mutants) ran again at that commit and passed. CI (`make ci`, 7 of 7
+steps) passed on a clean clone of 7398b80.
 
 Closed:
 
-- `mcr_part` is signed off: a whole sign-off run on the routed partition gave
-  SIGNOFF PASS with 28 checks passed (run 005). Its figures are recorded in
-  `runs/signoff.csv`.
-- The testbench passes all ten runs at both levels, with coverage and mutants
-  within their bars, and gives the copy rate (0.998) and the hop latency
-  (4 cycles).
+- `mcr_part` is signed off: SIGNOFF PASS with 27 checks passed in run 010,
+  figures in `runs/signoff.csv`.
+- `mcr_top` is signed off: its whole sign-off at commit 2f963d5, on the
+  layout that the clean `make signoff` of eb0cea7 built, gave SIGNOFF PASS
+  with 28 checks passed, DRC among them (404 windows, no marker outside
+  the rules that stock ASAP7 blocks also break). Figures are in
+  `runs/signoff.csv`, and flat timing across both levels is met.
+- `make signoff` ran from a clean checkout (run 010). It stopped at the
+  top's sign-off on a stale row of the pending list, and the top's whole
+  sign-off, flat timing and the project's own checks were then run on the
+  same build, after the row was removed.
+- The second review's five cases (design review, findings R10 to R14) each
+  have a directed testbench check. Two failed on the design and were fixed:
+  walk contexts now free at the last node, with a FIFO of 40 walk records
+  (the mixed-length run went from 0.744 to 1.000 copies per cycle), and the
+  first `ing_credit` waits 8 cycles after reset so that a partner leaving
+  reset up to 4 cycles apart loses no credit. The other three were already
+  handled, and the specification now states them.
+- The testbench passes all twelve runs at both levels, with line and branch
+  coverage and mutants within their bars. Tests added for the earlier mutant
+  survivors catch an inverted partition `desc_credit`, a stuck dispatcher
+  credit bit, a stuck read-abort bit, every fence-target bit and the reset
+  term of clock gates whose registers take a reset. Later tests fill all 18
+  walk contexts at once and read back every node bit at both values from
+  each bank, which catch faults in the highest contexts and in the node-read
+  path. Each was seen to catch its fault on a copy of the RTL.
 - The project's own checks pass on the final netlists of both levels: scan
-  shift through every chain (two in the partition, nineteen at the top), no unknown control output after reset (RTL,
-  synthesized and final netlists), SLVT share, and no 256x64 name.
-- RTL freeze is declared at commit 17e34bb (the last change under `rtl/`).
-  The partition outline is frozen with it: die 122.688 x 133.92 um, core
-  118.368 x 130.14 um at (2.16, 2.16), from 52% of the frozen netlist's cells
-  and macros (7,961 um² of 15,309 um² of core width at the floorplan).
-
-Not closed:
-
-- `mcr_top` is not signed off. On its final layout every sign-off group
-  but DRC passes, run by groups (runs 006 and 008): timing, layout with IR,
-  logic, LVS, gate-level simulation, bench, coverage, mutants, goals and
-  levels. DRC at the top did not finish: on the layout before the last grid
-  change it covered 105 of 404 windows in 59 minutes, and the markers seen
-  there (among them 1,882 of M4.S.5 and 326 of M5.S.5) have not yet been
-  judged against a stock block's. With no whole run, the top has no row in
-  `runs/signoff.csv`. Both stand in `signoff/pending`.
-- `make signoff` has not been run as one command from a clean checkout. Its
-  stages were run one by one in the working tree, and the partition's flow,
-  rebuilt from a clean checkout, gave the same DEF and netlist as the
-  signed-off ones.
+  shift through every chain (two in the partition, nineteen at the top), no
+  unknown control output after reset, SLVT share, and no 256x64 name.
+- RTL freeze was declared at commit 17e34bb with the partition outline (die
+  122.688 x 133.92 um, core 118.368 x 130.14 um at (2.16, 2.16)). Three RTL
+  changes followed for the review findings R12 and R14, the last at commit
+  321c394. The outline was kept, and the partition fills it to 52.0% at the
+  floorplan.
 
 Open:
 
-- Mutants survive within the bar and still need better tests. In the
-  partition's run: bit 11 of bank 1's arbiter request stuck at 1, and bit 2
-  of the fence target inverted. In the top's run: a clock gate's reset term
-  stuck at 0 (two draws, a ring slot and an intake entry), a dispatcher
-  descriptor credit stuck at 0, a read-abort bit stuck at 0, and one
-  partition's `desc_credit` inverted.
+- Mutants that no test catches: a bank arbiter request bit stuck at 1 only
+  reorders walks that contend for a bank, for which the specification sets
+  no order or latency, and the reset term of a clock gate whose registers
+  have no reset (ring slots, intake results, walk records) changes nothing
+  that a port shows.
 - The testbench drives the core inputs at the clock edge. With them driven
   0.1 ns after the edge, walks produced no copies in one simulator while the
-  four-state simulator passed; the cause was not found, and gate-level runs
-  in sign-off pass as the bench stands.
+  four-state simulator passed. The cause was not found. A race in zero-delay
+  simulation between core_clk and the gated macro clocks is suspected, not
+  shown.
+- The walk record FIFO has 40 entries under a 6-bit read pointer. Pointer
+  values of 40 and above never occur, and synthesis and the equivalence
+  reference treat a read there as undefined.
+- The top's global route ends one track into the router's reserve on one
+  gcell edge of the spine, with physical tracks still free. The route gate
+  accepts that and fails on edges short of tracks or on router violations,
+  and the detailed route is clean. The spine has little room to spare.
+- The router's crosstalk buffering is off at the top, since no limit asks
+  for it, and crosstalk is not analysed. Hold at FF is thin at the top
+  (+8.9 ps at sign-off and flat) and in the partition (+12.4 ps).
 - The macro has a typical-only timing and power view, so every figure that
   touches it (H2 timing, macro power, IR drop) is an estimate.
-- DRC in sign-off runs on a sample of windows and leaves out the rule classes
-  that stock ASAP7 blocks also break.
+- DRC in sign-off runs on a sample of windows (404 of the top's) and leaves
+  out the rule classes that stock ASAP7 blocks also break.
 
 Building and testing
 --------------------
@@ -117,8 +140,15 @@ runs, in order:
 | `mcr_part-early` | sign-off's early constraint and tap check on the placed partition |
 | `top-early` | sign-off's early check on the top's synthesized netlist |
 
-The last line of `make ci` counts the steps that passed and failed. Other
-targets: `make mcr_part-place`, `make mcr_top-place`, `make checks`.
+The last line of `make ci` counts the steps that passed and failed.
+
+`make signoff` builds both levels from synthesis to GDS, runs each level's
+whole sign-off, flat timing and the project's own checks (`make checks
+CHECK_STAGE=final`). `SIGNOFF_THREADS=N` sets sign-off's cores and
+`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. It takes
+about two hours, most of it in the top's DRC. `make checks-selftest` shows
+each own check failing on its bad input under `tests/cases/`. The cycle
+model of a partition's copy rate is `scripts/walk_rate.py`.
 
 Needed tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout, and the synthesis,
