@@ -32,3 +32,9 @@ min = 0.9
 [[goal]]
 figure = "bench_max_hop_cycles"
 max = 4
+
+# outline frozen at RTL freeze: die 122.688 x 133.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 16430.0
+max = 16431.0
