@@ -27,16 +27,12 @@ bench-top:
 bench-part:
 	$(SIGNOFF) run signoff/mcr_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/bench_part
 
-# every level from a clean checkout to GDS, then sign-off and the project's own
-# checks; each level runs in a make of its own, because the top takes the
-# partition's hand-off files as it starts
+# every level from a clean checkout to GDS, then sign-off, flat timing, the
+# project's own checks and the hand-off views; each level's layout runs in a
+# make of its own, because the top takes the partition's hand-off files as it
+# starts, and a step runs whenever its inputs were made
 signoff:
-	$(MAKE) --no-print-directory mcr_part-final mcr_part-views mcr_part-final-picture
-	$(MAKE) --no-print-directory mcr_part-signoff
-	$(MAKE) --no-print-directory mcr_top-final
-	$(MAKE) --no-print-directory mcr_top-signoff
-	$(MAKE) --no-print-directory mcr_top-flat
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final
+	bash scripts/make_signoff.sh
 
 # the top is checked on its synthesized netlist, with views of the placed partition
 top-early: mcr_top-views mcr_top-synth

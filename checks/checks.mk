@@ -27,11 +27,14 @@ CHECK_SLVT_LIMIT := 35
 # a simulation that runs longer has hung
 CHECK_TIMEOUT := timeout 900
 
-CHECK_STEPS := scan-part scan-top reset-rtl reset-synth reset-netlist slvt-part slvt-top
+CHECK_PART_STEPS := scan-part slvt-part
+CHECK_TOP_STEPS := scan-top reset-rtl reset-synth reset-netlist slvt-top
+CHECK_STEPS := $(CHECK_PART_STEPS) $(CHECK_TOP_STEPS)
 CHECK_SELFTESTS := selftest-scan-link selftest-scan-enable selftest-reset-slot_flag selftest-reset-gate_shut \
-  selftest-slvt selftest-slvt-truncated selftest-global-route-short selftest-global-route-unread
+  selftest-slvt selftest-slvt-truncated selftest-global-route-short selftest-global-route-unread \
+  selftest-flat-hold-miss selftest-flat-missing
 
-.PHONY: check-global-route checks checks-selftest $(addprefix check-,$(CHECK_STEPS)) $(CHECK_SELFTESTS)
+.PHONY: check-global-route check-flat checks checks-part checks-top checks-selftest $(addprefix check-,$(CHECK_STEPS)) $(CHECK_SELFTESTS)
 
 # the kit has cell models for RVT only, and the LVT and SLVT cells share their function
 CHECK_KIT_MODELS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
@@ -112,6 +115,12 @@ endef
 checks:
 	$(call run_each,$(addprefix check-,$(CHECK_STEPS)),$(CHECK_RUN))
 
+checks-part:
+	$(call run_each,$(addprefix check-,$(CHECK_PART_STEPS)),$(CHECK_RUN))
+
+checks-top:
+	$(call run_each,$(addprefix check-,$(CHECK_TOP_STEPS)),$(CHECK_RUN))
+
 # bad inputs: each check must fail on its own, with the message that names the fault
 # $(1) the check with its variables, $(2) the expected message
 define expect_failure
@@ -165,3 +174,13 @@ selftest-global-route-unread:
 
 check-global-route:
 	sh $(CHECKS_PROJECT)/scripts/check_global_route.sh $(GLOBAL_ROUTE_LOG) 0
+
+selftest-flat-hold-miss:
+	$(call expect_failure,check-flat FLAT_SUMMARIES='$(wildcard $(CHECKS_CASES)/flat_hold_miss/*.txt)',func FF hold -2.4 ps)
+
+selftest-flat-missing:
+	$(call expect_failure,check-flat FLAT_SUMMARIES='$(CHECKS_CASES)/flat_hold_miss/func_SS.txt',no hold figure for shift at FF)
+
+# flat timing met in both modes at both corners
+check-flat:
+	python3 $(CHECKS_PROJECT)/scripts/flat_verdict.py $(FLAT_SUMMARIES)

@@ -55,7 +55,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_STAGE = PLATFORM_DIR=$(TOP_KIT) STAGE_VT="$(TOP_VT)" STAGE_MACROS=mcr_part
 
 .PHONY: mcr_top-synth mcr_top-floorplan mcr_top-place mcr_top-views mcr_top-early mcr_top-cts mcr_top-route \
-  mcr_top-final mcr_top-signoff mcr_top-flat
+  mcr_top-final mcr_top-signoff mcr_top-flat mcr_top-flat-verdict
 
 # the kit without the withdrawn shape, with the partition's slow views beside the cells
 $(TOP_KIT)/memories.txt: $(TOP_VIEWS)/mcr_part.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/mcr_part_$(corner).lib) $(TOP_VIEWS_LIST) \
@@ -197,3 +197,7 @@ mcr_top-flat: $(TOP_BUILD)/final.def
 	  done; \
 	done
 	cat $(TOP_FLAT)/*_SS.txt $(TOP_FLAT)/*_FF.txt
+
+# flat timing met in both modes at both corners
+mcr_top-flat-verdict: mcr_top-flat
+	python3 $(TOP_PROJECT)/scripts/flat_verdict.py $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_FLAT)/$(mode)_$(corner).txt))
