@@ -42,6 +42,12 @@ signoff:
 top-early: mcr_top-views mcr_top-synth
 	$(MAKE) --no-print-directory mcr_top-early
 
+# the top's supply points against their bump array, and a copy with one point moved, which must fail
+supply-points:
+	python3 scripts/bump_points.py --check signoff/mcr_top.toml
+	@python3 scripts/bump_points.py --check tests/cases/bump_point_moved.toml | grep 'VDD point 130 is' \
+	  || { echo "supply points: the moved point in tests/cases/bump_point_moved.toml was not found"; exit 1; }
+
 CI_STEPS ?= bench-top bench-part mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early top-early
 
 ci:
@@ -60,4 +66,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: help bench bench-top bench-part signoff top-early ci
+.PHONY: help bench bench-top bench-part signoff top-early supply-points ci
