@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Supply points of the top's IR-drop analysis, generated from its bump array."""
 import argparse
+import re
 import sys
 import tomllib
 
@@ -114,16 +115,68 @@ def check(path):
     return 0
 
 
+def straps(path):
+    found = []
+    scale = 1000
+    net = None
+    inside = False
+    shape = re.compile(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = int(words[3])
+            elif words[:1] == ["SPECIALNETS"]:
+                inside = True
+            elif words[:2] == ["END", "SPECIALNETS"]:
+                break
+            elif inside and words[:1] == ["-"]:
+                net = words[1]
+            elif inside and (match := shape.search(line)) and match[1] == LAYER:
+                width, x1, y1 = (int(value) for value in match.group(2, 3, 4))
+                x2 = x1 if match[5] == "*" else int(match[5])
+                y2 = y1 if match[6] == "*" else int(match[6])
+                across_x = width / 2 if x1 == x2 else 0
+                across_y = 0 if x1 == x2 else width / 2
+                found.append((net, (min(x1, x2) - across_x) / scale, (min(y1, y2) - across_y) / scale,
+                              (max(x1, x2) + across_x) / scale, (max(y1, y2) + across_y) / scale))
+    return found
+
+
+def check_layout(path):
+    shapes = straps(path)
+    if not shapes:
+        print(f"{path}: no {LAYER} straps")
+        return 1
+    failures = 0
+    count = 0
+    for net, sources in points().items():
+        for layer, x, y in sources:
+            count += 1
+            under = [shape[0] for shape in shapes if shape[1] <= x <= shape[3] and shape[2] <= y <= shape[4]]
+            if net not in under:
+                print(f"{path}: {net} point ({x}, {y}) lies on {', '.join(under) or 'no'} {LAYER} strap")
+                failures += 1
+    if failures:
+        print(f"bump points: {failures} of {count} points are off the {LAYER} straps of their net in {path}")
+        return 1
+    print(f"bump points: all {count} points lie on {LAYER} straps of their own net in {path}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     mode = parser.add_mutually_exclusive_group()
     mode.add_argument("--write", metavar="TOML", help="replace the generated points in TOML")
     mode.add_argument("--check", metavar="TOML", help="exit 1 when the points in TOML differ from the array")
+    mode.add_argument("--layout", metavar="DEF", help="exit 1 when a point is off the straps of its net in DEF")
     arguments = parser.parse_args()
     if arguments.write:
         write(arguments.write)
     elif arguments.check:
         return check(arguments.check)
+    elif arguments.layout:
+        return check_layout(arguments.layout)
     else:
         print("\n".join(block()))
     return 0
