@@ -42,11 +42,16 @@ signoff:
 top-early: mcr_top-views mcr_top-synth
 	$(MAKE) --no-print-directory mcr_top-early
 
-# the top's supply points against their bump array, and a copy with one point moved, which must fail
+# the top's supply points against their bump array; a copy with one point moved and a layout with the nets of
+# two straps swapped must fail
 supply-points:
 	python3 scripts/bump_points.py --check signoff/mcr_top.toml
-	@python3 scripts/bump_points.py --check tests/cases/bump_point_moved.toml | grep 'VDD point 130 is' \
-	  || { echo "supply points: the moved point in tests/cases/bump_point_moved.toml was not found"; exit 1; }
+	@! output=$$(python3 scripts/bump_points.py --check tests/cases/bump_point_moved.toml) \
+	  && grep 'VDD point 130 is' <<< "$$output" \
+	  || { echo "supply points: tests/cases/bump_point_moved.toml did not fail on its moved point"; exit 1; }
+	@! output=$$(python3 scripts/bump_points.py --layout tests/cases/bump_straps_swapped.def) \
+	  && grep -m 1 'lies on VSS' <<< "$$output" \
+	  || { echo "supply points: tests/cases/bump_straps_swapped.def did not fail on its swapped straps"; exit 1; }
 
 CI_STEPS ?= bench-top bench-part mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early top-early
 
