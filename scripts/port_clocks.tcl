@@ -48,12 +48,14 @@ for {set link 0} {$link < 8} {incr link} {
 set chains [list [list scan_part [bits scan_in 0 15] [bits scan_out 0 15]] \
   [list scan_top [bits scan_in 16 17] [bits scan_out 16 17]] [list scan_bus {scan_in[18]} {scan_out[18]}]]
 
+# arrival between the early and the late derate, as the mean that the budgets count from is taken
 proc arrival_spread {pins} {
   set values {}
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ni {INF -INF}} {
-      lappend values $arrival
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[string is double -strict $late] && [string is double -strict $early]} {
+      lappend values [expr {($late + $early) / 2.0}]
     }
   }
   if {[llength $values] == 0} {
