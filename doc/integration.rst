@@ -7,46 +7,189 @@ eight hardened instances of the partition ``mcr_part`` and 96
 pipeline. Ports, formats and registers are given in the interface
 specification, and the block's structure in the design plan.
 
-Hand-off
---------
+Figures below name the run that measured them. Run 010 is recorded under
+``runs/``. Figures marked "build 47a3321" were measured on a clean build of
+commit 47a3321, which has the same RTL, constraints and flow as run 010.
 
-Every view below is built by the Makefile from a clean checkout and the
-installed tools.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/mcr_top/`` and ``build/handoff/mcr_part/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 78
 
-   * - Item
+   * - View
      - Contents
-   * - layout databases
-     - The signed-off routed databases of ``mcr_part`` and ``mcr_top``, as
-       DEF.
    * - GDS
-     - ``mcr_top`` with the eight partitions and all macros merged.
+     - The level's layout. The top's stream has the partitions merged in.
+       The kit has no layout for ``fakeram7_128x64``, so every macro is an
+       empty cell of its size and the chip's memory layout is merged in its
+       place.
+   * - database (``.odb``)
+     - The routed database. It is written in the router's own schema
+       (revision 0.139), which OpenROAD 26Q2 cannot read (it reads up to
+       0.129). The DEF of the same layout (``build/LEVEL/final.def``) serves
+       OpenROAD.
    * - LEF
-     - Abstracts of ``mcr_top`` and ``mcr_part``, with the signal pins and
-       the supply pins (M6 for the partition, the M8 and M9 mesh for the
-       top).
+     - Abstract with the signal pins and the supply pins (M6 for the
+       partition, the M9 straps for the top).
    * - Liberty
-     - Timing models of both levels at each corner, SS 0.63 V 100 C and
-       FF 0.77 V 0 C.
+     - Timing and power at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C).
    * - netlist
-     - Final Verilog netlists of both levels, with the scan chains stitched.
+     - Final Verilog netlist with the scan chains stitched, and a second one
+       with the supply pins of every instance.
    * - SPEF
-     - Parasitics of both levels, maximum RC for the slow corner and minimum
-       RC for the fast one.
+     - Parasitics for the slow corner (maximum RC) and the fast corner
+       (minimum RC).
    * - SDC
-     - One constraint set per mode (``func`` and ``shift``) for each level.
-   * - memory map
-     - The rebank's memory map, given in the design plan, section Memory map
-       after the rebank. No netlist or GDS contains a 256x64 macro.
+     - One constraint set for each mode, ``func`` and ``shift``.
+   * - manifest
+     - The list of the level's views.
 
-Timing figures of paths through the macros rest on their typical-only
-Liberty, with a 10% derate, and are estimates.
+Timing and power of paths through the macros rest on their typical-only
+Liberty, with a 10% derate, and are estimates. So are the macro power and the
+IR drop. The kit gives one set of RC rules, so both parasitic views rest on
+the same rules.
 
-Clocks and resets
------------------
+Ports
+-----
+
+The pins lie on the die edges as the design plan places them (section
+Floorplan). The table was read from the top's final layout of build 47a3321
+by ``scripts/port_table.tcl``, run with OpenROAD on the final DEF. Positions
+are pin centres along the edge, from the die's south-west corner (y on the
+west and east edges, x on the south edge). The die is 626 by 312.12 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 10 32
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um)
+   * - west
+     - ``ing_desc[95:0]``
+     - M4
+     - 137.292 to 174.060
+   * - west
+     - ``ing_valid``, ``ing_credit``
+     - M4
+     - 174.444 and 174.828
+   * - east
+     - link 0
+     - M4
+     - 272.748 to 308.700
+   * - east
+     - link 1
+     - M4
+     - 234.300 to 270.204
+   * - east
+     - link 2
+     - M4
+     - 195.804 to 231.756
+   * - east
+     - link 3
+     - M4
+     - 157.356 to 193.260
+   * - east
+     - link 4
+     - M4
+     - 118.860 to 154.764
+   * - east
+     - link 5
+     - M4
+     - 80.364 to 116.316
+   * - east
+     - link 6
+     - M4
+     - 41.916 to 77.820
+   * - east
+     - link 7
+     - M4
+     - 3.420 to 39.372
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 0, 1, 8 and 9
+     - M5
+     - 126.348 to 133.308
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 2, 3, 10, 11, 16 and 17, with
+       ``core_rst_n`` (261.900), ``core_clk`` (262.428) and ``scan_en``
+       (262.956) among them
+     - M5
+     - 258.732 to 266.124
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 4 to 7 and 12 to 15
+     - M5
+     - 391.356 to 398.796
+   * - south
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - M5
+     - 525.276 to 580.284
+   * - south
+     - ``hclk``, ``hresetn``
+     - M5
+     - 581.340 and 582.444
+   * - south
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - M5
+     - 583.500 to 619.116
+   * - south
+     - ``scan_in[18]``, ``scan_out[18]``
+     - M5
+     - 620.172 and 621.276
+
+Link g holds ``egr_data[64g+63:64g]``, ``egr_valid[g]`` and
+``egr_credit[g]``. The north edge has no pins.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Ports
+     - Clock
+     - Budget outside the block, each way
+   * - ``ing_*``
+     - core_clk
+     - 722 ps
+   * - ``egr_*``
+     - core_clk
+     - 500 ps
+   * - ``ahb_*``
+     - hclk
+     - 1.0 ns
+   * - ``core_rst_n``
+     - core_clk
+     - 50% of the period
+   * - ``hresetn``
+     - hclk
+     - 50% of the period
+   * - ``scan_*``
+     - core_clk, ``scan_in[18]`` and ``scan_out[18]`` on hclk
+     - 50% of the period in functional mode
+
+In shift mode every port is constrained at 40% of the 10 ns period. The
+minimum input and output delays are 0.
+
+Ingress and egress flow by credits. The block's 16-entry intake queue lets
+the sender keep one descriptor per cycle while the credit round trip, from a
+freed entry through ``ing_credit``, the sender and ``ing_desc`` back into the
+queue, is at most 16 core_clk cycles. On link g the block holds up to
+63 credits. The receiver announces its own buffer after reset, and the link
+runs at one copy per cycle only if that buffer covers the whole round trip,
+the registers inside the block included.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +205,138 @@ Clocks and resets
      - 400 MHz
      - Asynchronous to core_clk. 100 MHz in shift mode. Setup uncertainty
        75 ps, hold 8 ps.
+
+The port budgets count from the mean clock arrival at the block's registers,
+at each corner, and not from the clock pin. The first table gives that mean
+and the arrival at the registers behind each interface, after the edge at the
+block's clock pin, on the final layout with its extracted parasitics. The
+second gives the worst slack of the port paths in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Registers
+     - Clock
+     - Arrival at SS (ps)
+     - Arrival at FF (ps)
+   * - mean that the budgets count from
+     - core_clk
+     - 482.7
+     - 285.3
+   * - ingress (73 registers)
+     - core_clk
+     - 468.1 to 475.6
+     - 279.4 to 283.2
+   * - egress (66 registers a link)
+     - core_clk
+     - 471.0 to 495.7
+     - 280.2 to 294.7
+   * - ``core_rst_n`` (15 registers)
+     - core_clk
+     - 468.0 to 495.0
+     - 278.1 to 293.3
+   * - mean that the budgets count from
+     - hclk
+     - 264.7
+     - 152.5
+   * - AHB-Lite (128 registers)
+     - hclk
+     - 260.0 to 266.3
+     - 150.0 to 154.1
+   * - ``hresetn`` (120 registers)
+     - hclk
+     - 260.0 to 266.3
+     - 150.0 to 154.1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Setup at SS, in (ps)
+     - Setup at SS, out (ps)
+     - Hold at FF, in (ps)
+     - Hold at FF, out (ps)
+   * - ingress
+     - +47.9
+     - +180.8
+     - +32.1
+     - +76.2
+   * - egress, worst link
+     - +253.8
+     - +196.6
+     - +17.8
+     - +63.1
+   * - AHB-Lite
+     - +607.7
+     - +67.9
+     - +57.7
+     - +36.6
+   * - ``core_rst_n``
+     - +60.1
+     -
+     - +40.3
+     -
+   * - ``hresetn``
+     - +67.9
+     -
+     - +36.6
+     -
+
+Both tables were measured on build 47a3321 by ``scripts/port_clocks.tcl``,
+run with OpenROAD on the top's final netlist and parasitics. An arrival is
+taken midway between the early and the late derate, as the mean is. Run 010
+recorded the late arrival of the core_clk port registers, 496.5 to 527.3 ps
+at SS and 295.2 to 312.8 ps at FF, and build 47a3321 gives the same late
+figures within 0.1 ps. The worst AHB-Lite output paths start at
+``hresetn``, which reaches ``ahb_hreadyout`` and ``ahb_hresp`` without a
+register (interface specification, section Resets). The slacks are what this
+layout leaves beyond the budgets. They are not part of the budgets and change
+with every layout.
+
+A link partner must clock its interface registers at the mean of the
+block's clock in the first table. The constraints give each interface exactly the
+specification's input and output delay as its outside budget B, so no part of
+the block's own share is held back for clock skew between the block and its
+partners. A skew s, the arrival at the partner's register less the block's
+mean, must fit the partner's side of every path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Setup, at SS
+     - Hold, at FF
+   * - into the block (``ing_valid``, ``ing_desc``, ``egr_credit``,
+       ``ahb_*`` inputs)
+     - d\ :sub:`max` + s ≤ B
+     - d\ :sub:`min` + s ≥ 0
+   * - out of the block (``ing_credit``, ``egr_valid``, ``egr_data``,
+       ``ahb_*`` outputs)
+     - w\ :sub:`max` + t\ :sub:`setup` − s ≤ B
+     - w\ :sub:`min` − t\ :sub:`hold` − s ≥ 0
+
+Here d is the partner's clock to output plus the wire to the block's pin, w
+the wire from the block's pin to the partner's register, and t\ :sub:`setup`
+and t\ :sub:`hold` are the partner register's own. Every interface carries
+data both ways, so s is bounded on both sides, and with the minimum delays at
+0 the hold rows leave the skew entirely to the partner's shortest paths.
+Note that the mean falls by 197 ps on core_clk and by 112 ps on hclk from SS
+to FF. A chip clock tree that matches it at SS with other cells or with wire
+must be checked at FF too, where the difference becomes skew.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Port
+     - Polarity and clock
+     - Notes
    * - ``core_rst_n``
      - active low, synchronous to core_clk
      - Held low for at least 16 core_clk cycles.
@@ -81,78 +356,133 @@ end, and the sender must count ``ing_credit`` from at most 4 cycles after it
 sees the reset end. The block sends its first ``ing_credit`` 8 cycles after
 it sees the reset end. Both weights of every link are 0 after a core reset,
 which alternates single unicast and multicast copies until software writes
-them. After a core reset
-CORE_STATUS bit 0 is set and the weights and parity counts are back at their
-reset values. Software rewrites the weights and then clears the bit by
-writing 1. Table contents survive a core reset, but a table operation in
-flight at the reset may or may not have taken effect and is repeated.
-
-Ports and budgets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 44 34
-
-   * - Ports
-     - Place
-     - Budget outside the block, each way
-   * - ``ing_*``
-     - west edge, within the spine
-     - 722 ps on core_clk
-   * - ``egr_*``
-     - east edge, links 0 to 7 from north to south, 0 to 3 in the northern
-       half
-     - 500 ps on core_clk
-   * - ``ahb_*``
-     - south edge, under the east column
-     - 1.0 ns on hclk
-   * - ``hclk``, ``hresetn``
-     - south edge, beside the AHB pins
-     - ``hresetn`` 50% of the hclk period
-   * - ``core_clk``, ``core_rst_n``
-     - south edge, in the middle channel
-     - ``core_rst_n`` 50% of the core_clk period
-   * - ``scan_*``
-     - south edge, in the middle channel
-     - 50% of the period in functional mode
-
-In shift mode every port is constrained at 40% of the 10 ns period.
-
-Ingress and egress flow by credits. The block's 16-entry intake queue lets
-the sender keep one descriptor per cycle while the credit round trip, from a
-freed entry through ``ing_credit``, the sender and ``ing_desc`` back into the
-queue, is at most 16 core_clk cycles. On link g the block holds up to
-63 credits. The receiver announces its own buffer after reset, and the link
-runs at one copy per cycle only if that buffer covers the whole round trip,
-the registers inside the block included.
+them. After a core reset CORE_STATUS bit 0 is set and the weights and parity
+counts are back at their reset values. Software rewrites the weights and then
+clears the bit by writing 1. Table contents survive a core reset, but a table
+operation in flight at the reset may or may not have taken effect and is
+repeated.
 
 Power
 -----
 
 The block is powered from its M8 and M9 mesh, which the chip connects to the
-bumps above it. At sign-off each bump over the block is given as several
-source points over its pad. The static drop from the bumps to any cell is
-held to 3% on VDD and on VSS, of which 2.2% is the top's and 0.8% the
-partitions'. The drop in the package and the bumps is not included. If the
-chip's bump positions over the block differ from those used at sign-off, the
-IR-drop analysis is repeated with the chip's positions. Macro power counts
-the 1.5 mW per macro that the specification's limits add to the
-Liberty figures.
+bumps above it. The M9 straps are 1.6 um wide and run the height of the core,
+VSS at x = 7.56 um + n x 21.6 um and VDD at x = 18.36 um + n x 21.6 um.
+Sign-off assumes the bump array below and gives each pad to the static
+IR-drop analysis as three source points on its strap. The points in
+``signoff/mcr_top.toml`` are generated from the array by
+``scripts/bump_points.py``, and ``make supply-points`` fails when the two
+differ. On the top's final layout of build 47a3321 every point lies on a
+strap of its own net (``scripts/bump_points.py --layout``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Value
+   * - pitch
+     - 32.4 um along a row and between rows
+   * - rows
+     - 10, at y = 10.8 um to 302.4 um
+   * - bumps in a row
+     - 19, from x = 18.36 um in even rows and x = 29.16 um in odd rows, so
+       odd rows are staggered 10.8 um east
+   * - nets
+     - VDD and VSS alternate along each row. Even rows start with VDD and
+       odd rows with VSS, so the bumps of one net stand 64.8 um apart along
+       a row, each over a strap of its own net.
+   * - pad
+     - 16 um, fed at three points 6 um apart along its M9 strap (y − 6,
+       y and y + 6 um)
+   * - count
+     - 95 VDD and 95 VSS bumps, 285 points for each net
+
+The static drop limit of 3% on VDD and on VSS is shared between the levels,
+because a cell in a partition sees both drops in series. The partition is
+analysed from its own M6 pins and the top from the bumps to its cells and the
+partition pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 28 20
+
+   * - Level
+     - Share of the limit
+     - Worst static drop
+     - Run
+   * - partition (``mcr_part``)
+     - 0.8%
+     - 0.27%
+     - run 010
+   * - top (``mcr_top``)
+     - 2.2%
+     - 1.95% (13.7 mV)
+     - run 010
+   * - both in series
+     - 3%
+     - 2.22%
+     - run 010
+
+The drop in the package and the bumps is not included, and the analysis is
+static, with ideal supplies at the source points. Macro power counts the
+1.5 mW per macro that the specification's limits add to the Liberty figures.
+If the chip's bumps over the block differ from the array above, the IR-drop
+analysis must be repeated with the chip's positions.
 
 Scan
 ----
 
-The block has 19 scan chains, each on one clock domain, with a common
-``scan_en``. Their mapping to ``scan_in`` and ``scan_out`` is given in the
-interface specification, section Top-level ports. In shift mode ``scan_en``
-is 1 and both clocks run at 100 MHz. The chain on scan bit 18 shifts on hclk
-and the others on core_clk. Every clock gate opens on ``scan_en``, so all
-registers shift. In functional mode ``scan_en`` must be held at 0. Chain
-order and length are those of the stitched netlist.
+The block has 19 scan chains with a common ``scan_en``. In shift mode
+``scan_en`` is 1 and both clocks run at 100 MHz. Every clock gate opens on
+``scan_en``, so all registers shift. In functional mode ``scan_en`` must be
+held at 0. The chain lengths were traced through the final netlists of
+build 47a3321 by ``checks/scan_trace.tcl``. An inverting chain shifts out the
+complement of what was shifted in.
 
-Table programming
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 16 16 16
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - Registers
+     - Clock
+     - Length
+     - Polarity
+   * - 2p (p = 0 to 7)
+     - ``u_part<p>``
+     - core_clk
+     - 3,325
+     - inverting
+   * - 2p + 1 (p = 0 to 7)
+     - ``u_part<p>``
+     - core_clk
+     - 3,324
+     - true
+   * - 16 and 17
+     - top
+     - core_clk
+     - 6,020 each
+     - true
+   * - 18
+     - top
+     - hclk
+     - 217
+     - inverting
+
+The chains hold all 65,449 scan flops of the block. The clock at the ends of
+each chain was read by ``scripts/port_clocks.tcl``, and the partitions run on
+core_clk alone. The longest chain takes 6,020 shift cycles, 60.2 us at
+100 MHz.
+
+Memory map and table programming
+--------------------------------
+
+The memory map after the rebank, with the macro that holds each node and
+group word, is given in the design plan, section Memory map after the rebank.
+The registers and table operations are given in the interface
+specification, sections AHB-Lite slave and Table operations. No netlist or
+GDS of the block contains a 256x64 macro.
 
 Table contents are not defined at power-up. Before the first multicast
 descriptor, software writes every group word of every partition, with a count
@@ -188,6 +518,57 @@ whole block meanwhile.
 A node with bad parity ends its walk without the remaining copies and
 increments PARITY_COUNT of its partition. Software repairs the node and
 clears the count by writing it.
+
+What was analysed
+-----------------
+
+Where an analysis covers less than the whole layout, or was not run, the
+chip must cover the rest with its own data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Analysis
+     - Coverage
+     - Run
+   * - setup and hold
+     - SS and FF, both modes, 5% OCV, extracted parasitics, at each level
+       and flat across both levels
+     - run 010
+   * - paths through the macros
+     - estimates, from the macro's typical-only view with a 10% derate
+     - run 010
+   * - static IR drop
+     - estimates, with the macro power above and ideal supplies at the
+       source points
+     - run 010
+   * - DRC, top
+     - 404 of the die's 2,016 windows (20%), drawn by sign-off's default
+       seed. 14 rule classes that stock ASAP7 blocks also break are not
+       judged.
+     - run 010
+   * - DRC, top, further seeds
+     - no run recorded
+     -
+   * - DRC, partition
+     - 37 of the die's 182 windows (20%), drawn by sign-off's default seed.
+       10 rule classes that stock ASAP7 blocks also break are not judged.
+     - build 47a3321
+   * - LVS
+     - The kit has no LVS deck. The layout's metal and vias were traced to
+       the cells' pins, and no device was extracted.
+     - build 47a3321
+   * - macros in DRC and LVS
+     - black boxes, taken as their LEF pins, because the kit has no layout
+       for them
+     - build 47a3321
+   * - crosstalk
+     - not analysed. The router's crosstalk buffering is off at the top.
+     -
+   * - dynamic IR drop
+     - not analysed
+     -
 
 Sign-off status
 ---------------
