@@ -405,24 +405,32 @@ partition pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 28 20
+   :widths: 24 16 20 20 20
 
    * - Level
      - Share of the limit
-     - Worst static drop
+     - Worst drop, VDD
+     - Worst drop, VSS
      - Run
    * - partition (``mcr_part``)
      - 0.8%
-     - 0.27%
-     - run 010
+     - 0.265% (1.85 mV)
+     - 0.261% (1.82 mV)
+     - build 47a3321
    * - top (``mcr_top``)
      - 2.2%
+     - 1.60% (11.2 mV)
      - 1.95% (13.7 mV)
-     - run 010
+     - build 47a3321
    * - both in series
      - 3%
-     - 2.22%
-     - run 010
+     - 1.87%
+     - 2.21%
+     - build 47a3321
+
+The sum in the last row is an upper bound, since the worst points of the two
+levels need not lie over each other. Run 010 gave the same worst drops to the
+digits it recorded (0.27% and 1.95%, 13.7 mV).
 
 The drop in the package and the bumps is not included, and the analysis is
 static, with ideal supplies at the source points. Macro power counts the
@@ -542,7 +550,7 @@ chip must cover the rest with its own data.
    * - static IR drop
      - estimates, with the macro power above and ideal supplies at the
        source points
-     - run 010
+     - build 47a3321
    * - DRC, top
      - 404 of the die's 2,016 windows (20%), drawn by sign-off's default
        seed. 14 rule classes that stock ASAP7 blocks also break are not
