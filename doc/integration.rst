@@ -26,8 +26,7 @@ Hand-off views
    * - GDS
      - The level's layout. The top's stream has the partitions merged in.
        The kit has no layout for ``fakeram7_128x64``, so every macro is an
-       empty cell of its size and the chip's memory layout is merged in its
-       place.
+       empty cell, and the chip merges its memory layout into it.
    * - database (``.odb``)
      - The routed database. It is written in the router's own schema
        (revision 0.139), which OpenROAD 26Q2 cannot read (it reads up to
