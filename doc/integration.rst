@@ -284,7 +284,8 @@ second gives the worst slack of the port paths in functional mode.
      -
 
 Both tables were measured on build 47a3321 by ``scripts/port_clocks.tcl``,
-run with OpenROAD on the top's final netlist and parasitics. An arrival is
+run with OpenROAD on the top's final netlist and parasitics, with each
+partition timed by its Liberty view as in the top's sign-off. An arrival is
 taken midway between the early and the late derate, as the mean is. Run 010
 recorded the late arrival of the core_clk port registers, 496.5 to 527.3 ps
 at SS and 295.2 to 312.8 ps at FF, and build 47a3321 gives the same late
@@ -292,7 +293,10 @@ figures within 0.1 ps. The worst AHB-Lite output paths start at
 ``hresetn``, which reaches ``ahb_hreadyout`` and ``ahb_hresp`` without a
 register (interface specification, section Resets). The slacks are what this
 layout leaves beyond the budgets. They are not part of the budgets and change
-with every layout.
+with every layout. Flat timing of both levels takes the mean over the
+registers of both levels and reads some port paths tighter, down to +8.9 ps
+of hold at FF from ``egr_credit[0]`` and +15.9 ps from ``hresetn`` to
+``ahb_hresp`` (run 013).
 
 A link partner must clock its interface registers at the mean of the
 block's clock in the first table. The constraints give each interface exactly the
