@@ -49,7 +49,7 @@ supply-points:
 	  && grep -m 1 'lies on VSS' <<< "$$output" \
 	  || { echo "supply points: tests/cases/bump_straps_swapped.def did not fail on its swapped straps"; exit 1; }
 
-CI_STEPS ?= bench-top bench-part mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early top-early
+CI_STEPS ?= supply-points bench-top bench-part mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early top-early
 
 ci:
 	@mkdir -p build/ci

@@ -133,6 +133,7 @@ runs, in order:
 
 | step | what it checks |
 |---|---|
+| `supply-points` | the top's 570 supply points against the bump array that generates them, and both bad cases failing |
 | `bench-top`, `bench-part` | sign-off's lock, design and testbench checks at both levels |
 | `mcr_part-place` | synthesis, floorplan, scan, placement of the partition; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a 256x64 name |
 | `mcr_part-check` | utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed partition |
