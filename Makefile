@@ -11,12 +11,14 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include flow/mcr_part/part.mk
 include flow/mcr_top/top.mk
+include flow/handoff/handoff.mk
 include checks/checks.mk
 
 help:
 	@echo "make ci         the checks that continuous integration runs"
 	@echo "make bench      testbench runs at both levels through sign-off"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff    views of both routed levels for chip integration, under build/handoff"
 
 # lock, design, testbench, coverage and mutants at both levels
 bench: bench-top bench-part
