@@ -46,7 +46,7 @@ handoff_files = $(addprefix $(HANDOFF_OUT)/$(1)/$(1),.gds .odb .def .v _pg.v .sp
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-selftest
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/MANIFEST.txt)
 
@@ -107,3 +107,78 @@ $(HANDOFF_WORK)/mcr_top_partition_views.txt: $(foreach corner,$(HANDOFF_CORNERS)
 	sha256sum $(HANDOFF_OUT)/mcr_part/mcr_part_*.lib > $@
 
 $(HANDOFF_OUT)/mcr_top/MANIFEST.txt: $(HANDOFF_WORK)/mcr_top_partition_views.txt
+
+# one check of the views: each level's hand-off constraints read alone against
+# the project's constraints on the same database and parasitics, and each
+# level's timing views at their ports against the budgets of its sign-off
+HANDOFF_CHECK := $(HANDOFF_WORK)/check
+HANDOFF_CHECK_CORNERS := ss ff
+HANDOFF_CHECK_CASES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(level)_$(mode)_$(corner))))
+HANDOFF_SDC_TOLERANCE := 1.0
+HANDOFF_PORT_TOLERANCE := 3.0
+
+define handoff_check_level
+$(HANDOFF_CHECK)/$(1)_%_project.txt: $(HANDOFF_FINAL_$(1)) $(HANDOFF_SOURCE)/constraints/$(1).sdc \
+  $(HANDOFF_DIR)/slack.tcl $(HANDOFF_DIR)/port_slack.tcl $(HANDOFF_DIR)/load.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_MACROS_$(1))))
+	mkdir -p $$(@D)
+	$$(call handoff_session,$(1),$$(lastword $$(subst _, ,$$*))) SIGNOFF_MODE=$$(firstword $$(subst _, ,$$*)) \
+	  CHECK_READ=project CHECK_PORTS=1 CHECK_SDC=$(HANDOFF_SOURCE)/constraints/$(1).sdc CHECK_OUT=$$@ \
+	  $$(call handoff_run,slack.tcl,$$(@:.txt=.log))
+
+$(HANDOFF_CHECK)/$(1)_%_handoff.txt: $(HANDOFF_OUT)/$(1)/$(1)_%.sdc $(HANDOFF_DIR)/slack.tcl $(HANDOFF_DIR)/load.tcl
+	mkdir -p $$(@D)
+	$$(call handoff_session,$(1),$$(lastword $$(subst _, ,$$*))) \
+	  CHECK_READ=handoff CHECK_PORTS=0 CHECK_SDC=$$< CHECK_OUT=$$@ \
+	  $$(call handoff_run,slack.tcl,$$(@:.txt=.log))
+
+$(HANDOFF_CHECK)/$(1)_budgets.tcl: $(HANDOFF_SOURCE)/signoff/$(1).toml $(HANDOFF_DIR)/budgets.py
+	mkdir -p $$(@D)
+	python3 $(HANDOFF_DIR)/budgets.py $$< $(HANDOFF_SOURCE) > $$@
+
+$(HANDOFF_CHECK)/$(1)_%_view.txt: $(HANDOFF_CHECK)/$(1)_%_project.txt $(HANDOFF_CHECK)/$(1)_budgets.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib) $(HANDOFF_DIR)/ports.tcl $(HANDOFF_DIR)/port_slack.tcl
+	HANDOFF_KIT=$(HANDOFF_KIT) HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) HANDOFF_VT="$(HANDOFF_VT_$(1))" \
+	  HANDOFF_LEVEL=$(1) CHECK_MODE=$$(firstword $$(subst _, ,$$*)) \
+	  CHECK_VIEW=$(HANDOFF_OUT)/$(1)/$(1)_$$(lastword $$(subst _, ,$$*)).lib CHECK_DATABASE=$$< \
+	  CHECK_BUDGETS=$(HANDOFF_CHECK)/$(1)_budgets.tcl CHECK_OUT=$$@ \
+	  $$(call handoff_run,ports.tcl,$$(@:.txt=.log))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_check_level,$(level))))
+
+HANDOFF_CHECK_RESULTS := $(foreach case,$(HANDOFF_CHECK_CASES),$(addprefix $(HANDOFF_CHECK)/$(case)_,project.txt handoff.txt view.txt))
+handoff-check: $(HANDOFF_CHECK_RESULTS) $(HANDOFF_DIR)/compare.tcl
+	@status=0; \
+	tclsh $(HANDOFF_DIR)/compare.tcl sdc $(HANDOFF_CHECK) $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_CHECK_CASES) \
+	  > $(HANDOFF_CHECK)/sdc.txt || status=1; \
+	tclsh $(HANDOFF_DIR)/compare.tcl ports $(HANDOFF_CHECK) $(HANDOFF_PORT_TOLERANCE) $(HANDOFF_CHECK_CASES) \
+	  > $(HANDOFF_CHECK)/ports.txt || status=1; \
+	cat $(HANDOFF_CHECK)/sdc.txt $(HANDOFF_CHECK)/ports.txt; \
+	exit $$status
+
+# bad inputs, each of which the check must fail: the partition's constraints
+# with another core_clk period, and its fast view handed off as the slow one
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+handoff-check-selftest: $(HANDOFF_CHECK)/mcr_part_func_ss_project.txt $(HANDOFF_CHECK)/mcr_part_budgets.tcl \
+  $(HANDOFF_OUT)/mcr_part/mcr_part_func_ss.sdc $(HANDOFF_OUT)/mcr_part/mcr_part_ff.lib
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)
+	sed 's/^create_clock -name core_clk -period 1111.0000 /create_clock -name core_clk -period 1100.0000 /' \
+	  $(HANDOFF_OUT)/mcr_part/mcr_part_func_ss.sdc > $(HANDOFF_SELFTEST)/mcr_part_func_ss.sdc
+	! cmp -s $(HANDOFF_SELFTEST)/mcr_part_func_ss.sdc $(HANDOFF_OUT)/mcr_part/mcr_part_func_ss.sdc
+	cp $(HANDOFF_CHECK)/mcr_part_func_ss_project.txt $(HANDOFF_SELFTEST)/
+	$(call handoff_session,mcr_part,ss) CHECK_READ=handoff CHECK_PORTS=0 CHECK_SDC=$(HANDOFF_SELFTEST)/mcr_part_func_ss.sdc \
+	  CHECK_OUT=$(HANDOFF_SELFTEST)/mcr_part_func_ss_handoff.txt \
+	  $(call handoff_run,slack.tcl,$(HANDOFF_SELFTEST)/mcr_part_func_ss_handoff.log)
+	HANDOFF_KIT=$(HANDOFF_KIT) HANDOFF_CORNER=ss HANDOFF_VT="$(HANDOFF_VT_mcr_part)" HANDOFF_LEVEL=mcr_part CHECK_MODE=func \
+	  CHECK_VIEW=$(HANDOFF_OUT)/mcr_part/mcr_part_ff.lib CHECK_DATABASE=$(HANDOFF_SELFTEST)/mcr_part_func_ss_project.txt \
+	  CHECK_BUDGETS=$(HANDOFF_CHECK)/mcr_part_budgets.tcl CHECK_OUT=$(HANDOFF_SELFTEST)/mcr_part_func_ss_view.txt \
+	  $(call handoff_run,ports.tcl,$(HANDOFF_SELFTEST)/mcr_part_func_ss_view.log)
+	@for part in sdc ports; do \
+	  tolerance=$$(test $$part = sdc && echo $(HANDOFF_SDC_TOLERANCE) || echo $(HANDOFF_PORT_TOLERANCE)); \
+	  if tclsh $(HANDOFF_DIR)/compare.tcl $$part $(HANDOFF_SELFTEST) $$tolerance mcr_part_func_ss > $(HANDOFF_SELFTEST)/$$part.txt; then \
+	    cat $(HANDOFF_SELFTEST)/$$part.txt; echo "handoff-check-selftest: the $$part comparison passed a bad input"; exit 1; \
+	  fi; \
+	  echo "handoff-check-selftest: the $$part comparison failed as expected: $$(tail -n 1 $(HANDOFF_SELFTEST)/$$part.txt)"; \
+	done
