@@ -1,4 +1,4 @@
-lassign $argv part folder tolerance
+lassign $argv part folder option
 set cases [lrange $argv 3 end]
 
 proc lines {path} {
@@ -19,11 +19,13 @@ proc difference {a b} {
   expr {$b - $a}
 }
 
-set row "%-18s %-14s %10s %10s %10s %7s %10s %10s %10s %7s"
+set row "%-18s %-14s %9s %9s %9s %9s %6s %9s %9s %9s %9s %6s"
+set labels {database no_credit uniform_derate view}
 
 # worst setup and hold of the project's constraints and of the hand-off
 # constraints read alone, on the same database and parasitics
 if {$part eq "sdc"} {
+  set tolerance $option
   puts [format "%-18s %10s %10s %7s %10s %10s %7s" case setup hand-off diff hold hand-off diff]
   set failed 0
   foreach case $cases {
@@ -55,11 +57,12 @@ if {$part eq "sdc"} {
 }
 
 # port slack of the timing view against the database under the same budgets.
-# The database is timed with and without the credit for clock paths shared with
-# the reference register, which a view cannot give, and the view is held to the
-# figure without it.
+# The database is also timed without what a view cannot carry, first the credit
+# for clock paths shared with the reference register, then the macros' own
+# derate, and the view is held to that last figure.
 if {$part eq "ports"} {
-  puts [format $row case ports setup "no credit" view diff hold "no credit" view diff]
+  set tolerance $option
+  puts [format $row case ports setup "no credit" uniform view diff hold "no credit" uniform view diff]
   set largest 0.0
   set where ""
   set unmatched {}
@@ -76,21 +79,21 @@ if {$part eq "ports"} {
     }
     set groups {}
     dict for {port values} $slack {
-      if {![dict exists $values view] || ![dict exists $values database_no_credit]} {
+      if {[llength [dict keys $values]] != [llength $labels] + 1} {
         lappend unmatched "$case $port: missing on one side"
         continue
       }
       regexp {^([a-z]+)} $port -> group
       set group "$group [dict get $values direction]"
       foreach index {0 1} check {setup hold} {
-        foreach label {database database_no_credit view} {
+        foreach label $labels {
           set value [lindex [dict get $values $label] $index]
           set key [list $group $check $label]
           if {$value ne "none" && (![dict exists $groups {*}$key] || $value < [dict get $groups {*}$key])} {
             dict set groups {*}$key $value
           }
         }
-        set gap [difference [lindex [dict get $values database_no_credit] $index] [lindex [dict get $values view] $index]]
+        set gap [difference [lindex [dict get $values uniform_derate] $index] [lindex [dict get $values view] $index]]
         if {$gap eq "none"} {
           lappend unmatched "$case $port $check: timed on one side only"
         } elseif {abs($gap) > abs($largest)} {
@@ -103,24 +106,72 @@ if {$part eq "ports"} {
       set values [list $case $group]
       foreach check {setup hold} {
         set figures {}
-        foreach label {database database_no_credit view} {
+        foreach label $labels {
           lappend figures [expr {[dict exists $checks $check $label] ? [dict get $checks $check $label] : "none"}]
         }
-        set gap [difference [lindex $figures 1] [lindex $figures 2]]
+        set gap [difference [lindex $figures 2] [lindex $figures 3]]
         lappend values {*}$figures [expr {$gap eq "none" ? $gap : [format %.1f $gap]}]
       }
       puts [format $row {*}$values]
     }
   }
-  puts "largest difference at a port between the view and the database without the credit: [format %.3f $largest] ps ($where)"
+  puts "largest difference at a port between the view and the database without credit and with a uniform derate:\
+    [format %.3f $largest] ps ($where)"
   foreach item $unmatched {
     puts "not compared: $item"
   }
   if {abs($largest) > $tolerance || [llength $unmatched]} {
-    puts "timing views: [llength $unmatched] ports timed on one side only, largest difference [format %.3f $largest] ps against $tolerance ps allowed"
+    puts "timing views: [llength $unmatched] ports timed on one side only, largest difference\
+      [format %.3f $largest] ps against $tolerance ps allowed"
     exit 1
   }
-  puts "timing views: every port within $tolerance ps of the database without the credit"
+  puts "timing views: every port within $tolerance ps of the database"
+  exit 0
+}
+
+# sign-off's own port figures beside the same ports in the database and the
+# view, to be read and explained, since sign-off extracts the layout afresh
+# and takes its port figures by its own method
+if {$part eq "signoff"} {
+  package require json
+  set format "%-18s %-13s %-18s %10s %10s %10s"
+  puts [format $format case check port sign-off database view]
+  foreach case $cases {
+    regexp {^(.+)_([a-z]+)_([a-z]+)$} $case -> level mode corner
+    set report $option/$level/report.json
+    if {![file exists $report]} {
+      puts "no sign-off report $report"
+      exit 1
+    }
+    set file [open $report]
+    set items [dict get [json::json2dict [read $file]] checks slack items]
+    close $file
+    set slack {}
+    foreach read {project view} {
+      foreach line [lines $folder/${case}_$read.txt] {
+        if {[lindex $line 0] eq "port" && [lindex $line 4] in {database view}} {
+          dict set slack [lindex $line 1] [lindex $line 4] [lrange $line 5 6]
+        }
+      }
+    }
+    foreach item $items {
+      set name [dict get $item name]
+      if {$name ni [lmap check {setup hold output_setup output_hold} {string cat $check/$mode/[string toupper $corner]}]} continue
+      if {![regexp {^(-?[0-9.]+) ns .*, (\S+) to (\S+)$} [dict get $item text] -> figure from to]} {
+        puts "unread sign-off item $name: [dict get $item text]"
+        exit 1
+      }
+      set check [lindex [split $name /] 0]
+      set port [expr {[string match output_* $check] ? $to : $from}]
+      set index [expr {[string match *hold $check] ? 1 : 0}]
+      if {![dict exists $slack $port]} {
+        puts [format $format $case $check "inside" [format %.1f [expr {$figure * 1000}]] "" ""]
+        continue
+      }
+      puts [format $format $case $check $port [format %.1f [expr {$figure * 1000}]] \
+        [lindex [dict get $slack $port database] $index] [lindex [dict get $slack $port view] $index]]
+    }
+  }
   exit 0
 }
 

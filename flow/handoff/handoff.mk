@@ -117,6 +117,8 @@ HANDOFF_CHECK_CASES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOF
   $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(level)_$(mode)_$(corner))))
 HANDOFF_SDC_TOLERANCE := 1.0
 HANDOFF_PORT_TOLERANCE := 3.0
+# the specification's on-chip variation, as a share of each delay
+HANDOFF_DERATE := 0.05
 
 define handoff_check_level
 $(HANDOFF_CHECK)/$(1)_%_project.txt: $(HANDOFF_FINAL_$(1)) $(HANDOFF_SOURCE)/constraints/$(1).sdc \
@@ -124,7 +126,7 @@ $(HANDOFF_CHECK)/$(1)_%_project.txt: $(HANDOFF_FINAL_$(1)) $(HANDOFF_SOURCE)/con
   $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_MACROS_$(1))))
 	mkdir -p $$(@D)
 	$$(call handoff_session,$(1),$$(lastword $$(subst _, ,$$*))) SIGNOFF_MODE=$$(firstword $$(subst _, ,$$*)) \
-	  CHECK_READ=project CHECK_PORTS=1 CHECK_SDC=$(HANDOFF_SOURCE)/constraints/$(1).sdc CHECK_OUT=$$@ \
+	  CHECK_READ=project CHECK_PORTS=1 CHECK_DERATE=$(HANDOFF_DERATE) CHECK_SDC=$(HANDOFF_SOURCE)/constraints/$(1).sdc CHECK_OUT=$$@ \
 	  $$(call handoff_run,slack.tcl,$$(@:.txt=.log))
 
 $(HANDOFF_CHECK)/$(1)_%_handoff.txt: $(HANDOFF_OUT)/$(1)/$(1)_%.sdc $(HANDOFF_DIR)/slack.tcl $(HANDOFF_DIR)/load.tcl
@@ -140,12 +142,15 @@ $(HANDOFF_CHECK)/$(1)_budgets.tcl: $(HANDOFF_SOURCE)/signoff/$(1).toml $(HANDOFF
 $(HANDOFF_CHECK)/$(1)_%_view.txt: $(HANDOFF_CHECK)/$(1)_%_project.txt $(HANDOFF_CHECK)/$(1)_budgets.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib) $(HANDOFF_DIR)/ports.tcl $(HANDOFF_DIR)/port_slack.tcl
 	HANDOFF_KIT=$(HANDOFF_KIT) HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) HANDOFF_VT="$(HANDOFF_VT_$(1))" \
-	  HANDOFF_LEVEL=$(1) CHECK_MODE=$$(firstword $$(subst _, ,$$*)) \
+	  HANDOFF_LEVEL=$(1) CHECK_MODE=$$(firstword $$(subst _, ,$$*)) CHECK_DERATE=$(HANDOFF_DERATE) \
 	  CHECK_VIEW=$(HANDOFF_OUT)/$(1)/$(1)_$$(lastword $$(subst _, ,$$*)).lib CHECK_DATABASE=$$< \
 	  CHECK_BUDGETS=$(HANDOFF_CHECK)/$(1)_budgets.tcl CHECK_OUT=$$@ \
 	  $$(call handoff_run,ports.tcl,$$(@:.txt=.log))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_check_level,$(level))))
+
+# sign-off's reports of the same build, whose port figures are listed beside the views'
+HANDOFF_SIGNOFF ?= $(HANDOFF_FROM)/signoff
 
 HANDOFF_CHECK_RESULTS := $(foreach case,$(HANDOFF_CHECK_CASES),$(addprefix $(HANDOFF_CHECK)/$(case)_,project.txt handoff.txt view.txt))
 handoff-check: $(HANDOFF_CHECK_RESULTS) $(HANDOFF_DIR)/compare.tcl
@@ -154,7 +159,9 @@ handoff-check: $(HANDOFF_CHECK_RESULTS) $(HANDOFF_DIR)/compare.tcl
 	  > $(HANDOFF_CHECK)/sdc.txt || status=1; \
 	tclsh $(HANDOFF_DIR)/compare.tcl ports $(HANDOFF_CHECK) $(HANDOFF_PORT_TOLERANCE) $(HANDOFF_CHECK_CASES) \
 	  > $(HANDOFF_CHECK)/ports.txt || status=1; \
-	cat $(HANDOFF_CHECK)/sdc.txt $(HANDOFF_CHECK)/ports.txt; \
+	tclsh $(HANDOFF_DIR)/compare.tcl signoff $(HANDOFF_CHECK) $(HANDOFF_SIGNOFF) $(HANDOFF_CHECK_CASES) \
+	  > $(HANDOFF_CHECK)/signoff.txt || status=1; \
+	cat $(HANDOFF_CHECK)/sdc.txt $(HANDOFF_CHECK)/ports.txt $(HANDOFF_CHECK)/signoff.txt; \
 	exit $$status
 
 # bad inputs, each of which the check must fail: the partition's constraints
@@ -172,6 +179,7 @@ handoff-check-selftest: $(HANDOFF_CHECK)/mcr_part_func_ss_project.txt $(HANDOFF_
 	  CHECK_OUT=$(HANDOFF_SELFTEST)/mcr_part_func_ss_handoff.txt \
 	  $(call handoff_run,slack.tcl,$(HANDOFF_SELFTEST)/mcr_part_func_ss_handoff.log)
 	HANDOFF_KIT=$(HANDOFF_KIT) HANDOFF_CORNER=ss HANDOFF_VT="$(HANDOFF_VT_mcr_part)" HANDOFF_LEVEL=mcr_part CHECK_MODE=func \
+	  CHECK_DERATE=$(HANDOFF_DERATE) \
 	  CHECK_VIEW=$(HANDOFF_OUT)/mcr_part/mcr_part_ff.lib CHECK_DATABASE=$(HANDOFF_SELFTEST)/mcr_part_func_ss_project.txt \
 	  CHECK_BUDGETS=$(HANDOFF_CHECK)/mcr_part_budgets.tcl CHECK_OUT=$(HANDOFF_SELFTEST)/mcr_part_func_ss_view.txt \
 	  $(call handoff_run,ports.tcl,$(HANDOFF_SELFTEST)/mcr_part_func_ss_view.log)

@@ -68,10 +68,10 @@ foreach entry $budget_clocks {
 }
 set_propagated_clock [all_clocks]
 
-# the view's arcs carry no derate, so the specification's 5% is set here as in
-# the constraints
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# the view's delay arcs carry no derate, so the specification's is set here as
+# in the constraints
+set_timing_derate -early [expr {1 - $::env(CHECK_DERATE)}]
+set_timing_derate -late [expr {1 + $::env(CHECK_DERATE)}]
 
 # drivers, loads and budgets of the first entry that names the port in this
 # mode, with the outside registers clocked as the reference register is

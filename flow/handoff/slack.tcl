@@ -17,8 +17,9 @@ foreach {check delay} {setup max hold min} {
   puts $result [list $check [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
 }
 
-# slack at every port, with and without the credit for clock paths shared with
-# the register that the budgets count from, which a timing view cannot give
+# slack at every port, then without what a timing view cannot carry: the
+# credit for clock paths shared with the register that the budgets count from,
+# and a derate of the macros' own beside the one that the view gets as a whole
 if {$project && $::env(CHECK_PORTS)} {
   foreach clock [all_clocks] {
     set pin [lindex [at_mean_arrival $clock] end]
@@ -27,7 +28,18 @@ if {$project && $::env(CHECK_PORTS)} {
   }
   source [file dirname [info script]]/port_slack.tcl
   write_port_slack $result database
+
   set ::sta_crpr_enabled 0
-  write_port_slack $result database_no_credit
+  write_port_slack $result no_credit
+
+  set macros {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell is_macro]} {
+      dict set macros [get_full_name [get_lib_cells -of_objects $cell]] 1
+    }
+  }
+  set_timing_derate -cell_delay -early [expr {1 - $::env(CHECK_DERATE)}] [get_lib_cells [dict keys $macros]]
+  set_timing_derate -cell_delay -late [expr {1 + $::env(CHECK_DERATE)}] [get_lib_cells [dict keys $macros]]
+  write_port_slack $result uniform_derate
 }
 close $result
