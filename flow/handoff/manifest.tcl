@@ -71,7 +71,7 @@ set lines {}
 set file [open $reach]
 while {[gets $file line] >= 0} {
   lassign $line port direction master count
-  lappend lines "$port ($direction, $count pins of $master)"
+  lappend lines "$port ($direction, $count [expr {$count == 1 ? "pin" : "pins"}] of $master)"
 }
 close $file
 puts $out ""
@@ -93,7 +93,13 @@ if {$level eq "mcr_part"} {
   puts $out "partition's hand-off, with the same checksums."
 }
 puts $out ""
-puts $out "Ports other than the clocks whose first or last register is a macro pin:"
-puts $out "  [expr {[llength $lines] ? [join $lines {, }] : {none}}]"
+puts $out "Ports whose first or last register is a macro, clock pins aside:"
+set text [expr {[llength $lines] ? [join $lines {, }] : {none}}]
+while {[string length $text] > 96} {
+  set cut [string last " " $text 96]
+  puts $out "  [string range $text 0 [expr {$cut - 1}]]"
+  set text [string range $text [expr {$cut + 1}] end]
+}
+puts $out "  $text"
 close $out
 file rename -force $manifest.partial $manifest
