@@ -128,3 +128,21 @@ each run that decided something is linked in the first column.
      - 1 track into the reserve, 0 edges short
      - 0
      - 7,182
+   * - `015-handoff-views <015-handoff-views.rst>`_
+     - partition
+     - hand-off views, checked
+     - +47.1 (hand-off SPEF)
+     - 0
+     - +14.1 (FF)
+     - 
+     - 
+     - 
+   * - `015-handoff-views <015-handoff-views.rst>`_
+     - top
+     - hand-off views, checked
+     - +30.2 (hand-off SPEF)
+     - 0
+     - +12.4 (FF)
+     - 
+     - 
+     - 
