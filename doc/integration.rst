@@ -15,44 +15,65 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into
-``build/handoff/mcr_top/`` and ``build/handoff/mcr_part/``.
+``build/handoff/mcr_top/`` and ``build/handoff/mcr_part/``, from the routed
+database of the same build, and ``MANIFEST.txt`` there lists every file with
+its size, checksum, commit and build. ``make handoff-check`` reads the views
+back (run 015). LEVEL stands for the level's name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - View
      - Contents
-   * - GDS
+   * - ``LEVEL.gds``
      - The level's layout. The top's stream has the partitions merged in.
        The kit has no layout for ``fakeram7_128x64``, so every macro is an
        empty cell, and the chip merges its memory layout into it.
-   * - database (``.odb``)
-     - The routed database. It is written in the router's own schema
-       (revision 0.139), which OpenROAD 26Q2 cannot read (it reads up to
-       0.129). The DEF of the same layout (``build/LEVEL/final.def``) serves
-       OpenROAD.
-   * - LEF
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - The routed database. The ``.odb`` is written in the router's own
+       schema (revision 0.139), which OpenROAD 26Q2 cannot read (it reads up
+       to 0.129). The DEF of the same layout serves OpenROAD.
+   * - ``LEVEL.lef``
      - Abstract with the signal pins and the supply pins (M6 for the
-       partition, the M9 straps for the top).
-   * - Liberty
-     - Timing and power at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C).
-   * - netlist
+       partition, the M9 straps for the top). The top's abstract blocks every
+       layer from M1 to M9 over the whole die.
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing only, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each written in a session of its own from the
+       extracted parasitics and the built tree, with no driving cell on the
+       clock port. Setup and hold arcs include the project's derates, and
+       clock-to-output arcs do not, so the chip applies its own 5% to them.
+       The views hold no power groups.
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
      - Final Verilog netlist with the scan chains stitched, and a second one
        with the supply pins of every instance.
-   * - SPEF
-     - Parasitics for the slow corner (maximum RC) and the fast corner
-       (minimum RC).
-   * - SDC
-     - One constraint set for each mode, ``func`` and ``shift``.
-   * - manifest
-     - The list of the level's views.
+   * - ``LEVEL.spef``
+     - Parasitics extracted by the flow from the final layout. The kit has
+       one set of RC rules, so one file serves the slow, typical and fast
+       corners, and no maximum or minimum RC view exists. Sign-off extracts
+       its own parasitics from the same rules, and reads the partition's
+       setup at SS 13 ps better than this file does.
+   * - ``LEVEL_func_ss.sdc`` and the other mode and corner pairs
+     - One constraint set for each mode (``func``, ``shift``) and corner,
+       written by the timer after the project's constraints were applied,
+       with every number resolved. The port budgets count from the mean
+       clock arrival through a reference register, which differs between
+       corners, so each file names internal registers and needs the netlist.
+       The top's files name the partition view of their own corner.
+   * - ``MANIFEST.txt``
+     - The list of the level's views, and which figures rest on the macro's
+       typical-only view.
 
-Timing and power of paths through the macros rest on their typical-only
-Liberty, with a 10% derate, and are estimates. So are the macro power and the
-IR drop. The kit gives one set of RC rules, so both parasitic views rest on
-the same rules.
+Timing of paths through the macros rests on their typical-only Liberty, with
+a 10% derate, and is an estimate. So are the macro power, the IR drop and the
+clock tree delays that reach the macros. Read against the routed database,
+the timing views lose the credit for the clock path that a port shares with
+the reference register, so outputs read 7 to 36 ps of slack less, and the
+top's view drops the partitions' own 10% derate on the arcs through them
+(``scan_in`` and ``scan_out`` 0 to 15, ``scan_en``), which read 16 to 20 ps
+better at SS than the top's own timing. The views are written with scan_en
+free, so they hold the arcs of both modes.
 
 Ports
 -----

@@ -56,8 +56,13 @@ if [ "${result[top_layout]}" = PASS ]; then
   step top_flat mcr_top-flat-verdict
   step top_checks checks-top CHECK_STAGE=final
   step handoff handoff
+  if [ "${result[handoff]}" = PASS ]; then
+    step handoff_check handoff-check
+  else
+    skip handoff_check handoff
+  fi
 else
-  for name in top_signoff top_flat top_checks handoff; do
+  for name in top_signoff top_flat top_checks handoff handoff_check; do
     skip $name top_layout
   done
 fi
@@ -66,5 +71,5 @@ echo
 echo "mcr_part: $(verdict part_signoff); flat timing: the hierarchy is timed flat at mcr_top; own checks ${result[part_checks]}"
 flat=$(grep -h '^FLAT ' "$logs/top_flat.log" 2>/dev/null | tail -n 1)
 echo "mcr_top: $(verdict top_signoff); flat timing ${flat:-${result[top_flat]}}; own checks ${result[top_checks]}"
-echo "hand-off: ${result[handoff]}"
+echo "hand-off: views ${result[handoff]}; check ${result[handoff_check]}"
 exit $failed
