@@ -9,10 +9,8 @@ module mcr_tb;
   localparam int UNICAST = 1;
   localparam int MULTICAST = 2;
 
-  // AHB inputs change a little after the hclk edge: the slave's registers
-  // behind clock gates may take their edge after the bench's nonblocking
-  // updates of that edge, and a change of hresetn at the edge itself was
-  // seen one cycle early
+  // every input of both clock domains changes SKEW after its clock's edge,
+  // so that no result rests on the order of events within one time step
   localparam realtime SKEW = 0.1;
 
   // clocks and resets
@@ -192,6 +190,8 @@ module mcr_tb;
     logic [95:0] descriptor;
     logic [63:0] copy;
     logic [7:0] credit_now;
+    logic [7:0] next_receiver_rst_n;
+    logic [7:0] next_egr_credit;
     string message;
 
     cycle++;
@@ -323,11 +323,16 @@ module mcr_tb;
     end
     reset_line = {reset_line[14:0], block_next_in_reset};
     block_next_in_reset = reset_line[reset_lead];
-    core_rst_n <= !block_next_in_reset;
+    core_rst_n <= #(SKEW) !block_next_in_reset;
     sender_rst_n <= !reset_line[reset_lead + sender_skew];
+
+    // Vectors are assigned whole, never bit by bit in a loop. With a delayed
+    // assignment in this process, Verilator keeps one pending write per
+    // statement, and a loop then leaves only its last bit written.
     for (int g = 0; g < 8; g++) begin
-      receiver_rst_n[g] <= !reset_line[reset_lead + receiver_skew[g]];
+      next_receiver_rst_n[g] = !reset_line[reset_lead + receiver_skew[g]];
     end
+    receiver_rst_n <= next_receiver_rst_n;
 
     // the sender drives only out of its own reset, and the block takes
     // nothing that it samples with its reset low
@@ -340,13 +345,13 @@ module mcr_tb;
       if (!block_next_in_reset) begin
         model.accept(descriptor);
       end
-      ing_valid <= 1'b1;
-      ing_desc <= descriptor;
+      ing_valid <= #(SKEW) 1'b1;
+      ing_desc <= #(SKEW) descriptor;
       sent = 1'b1;
     end
     if (!sent) begin
-      ing_valid <= 1'b0;
-      ing_desc <= {$urandom, $urandom, $urandom};
+      ing_valid <= #(SKEW) 1'b0;
+      ing_desc <= #(SKEW) {$urandom, $urandom, $urandom};
     end
 
     // credits leave a receiver up to the cycle in which it enters reset,
@@ -363,8 +368,9 @@ module mcr_tb;
         receiver_timer[g]--;
       end
       credit_wire[g] = {credit_wire[g][6:0], credit_now[g]};
-      egr_credit[g] <= credit_wire[g][credit_latency[g]];
+      next_egr_credit[g] = credit_wire[g][credit_latency[g]];
     end
+    egr_credit <= #(SKEW) next_egr_credit;
   end
 
   // turn rule: a check applies only while the other source is known to wait,
