@@ -326,9 +326,9 @@ module mcr_tb;
     core_rst_n <= #(SKEW) !block_next_in_reset;
     sender_rst_n <= !reset_line[reset_lead + sender_skew];
 
-    // Vectors are assigned whole, never bit by bit in a loop. With a delayed
-    // assignment in this process, Verilator keeps one pending write per
-    // statement, and a loop then leaves only its last bit written.
+    // Vectors are assigned whole, not bit by bit in a loop. Verilator keeps
+    // one pending value and bit position for each delayed assignment, so a
+    // loop of them writes only its last bit.
     for (int g = 0; g < 8; g++) begin
       next_receiver_rst_n[g] = !reset_line[reset_lead + receiver_skew[g]];
     end
