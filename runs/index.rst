@@ -128,6 +128,15 @@ each run that decided something is linked in the first column.
      - 1 track into the reserve, 0 edges short
      - 0
      - 7,182
+   * - `011-drive-timing <011-drive-timing.rst>`_
+     - both
+     - testbench, RTL and gate level
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - `015-handoff-views <015-handoff-views.rst>`_
      - partition
      - hand-off views, checked
