@@ -89,6 +89,14 @@ Closed:
   walk contexts at once and read back every node bit at both values from
   each bank, which catch faults in the highest contexts and in the node-read
   path. Each was seen to catch its fault on a copy of the RTL.
+- The testbench drives every input 0.1 ns after its clock edge, in both
+  domains. Walks had produced no copies with the core inputs driven that
+  way, in Verilator only, because it keeps one pending value and bit
+  position for each delayed assignment, and the bench's delayed write of
+  `egr_credit` in a loop over the links reached link 7 alone. The bench now
+  writes that vector whole, and all twelve runs pass at both levels, in
+  both simulators and on the netlists, with the same figures (run 011). No
+  race of the gated clocks was found.
 - The project's own checks pass on the final netlists of both levels: scan
   shift through every chain (two in the partition, nineteen at the top), no
   unknown control output after reset, SLVT share, and no 256x64 name.
@@ -105,11 +113,6 @@ Open:
   no order or latency, and the reset term of a clock gate whose registers
   have no reset (ring slots, intake results, walk records) changes nothing
   that a port shows.
-- The testbench drives the core inputs at the clock edge. With them driven
-  0.1 ns after the edge, walks produced no copies in one simulator while the
-  four-state simulator passed. The cause was not found. A race in zero-delay
-  simulation between core_clk and the gated macro clocks is suspected, not
-  shown.
 - The walk record FIFO has 40 entries under a 6-bit read pointer. Pointer
   values of 40 and above never occur, and synthesis and the equivalence
   reference treat a read there as undefined.
