@@ -186,6 +186,51 @@ per partition.
 
 Hop latency: a walk with no competing walk sends its copies 4 cycles apart.
 
+Node bank arbitration
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition reads node ``n`` from bank ``n[1:0]``, and each of its four banks
+reads at most one node per cycle. The partition runs up to 18 walks at once
+(``WALK_CONTEXTS``), each in a walk context numbered 0 to 17. A walk takes the
+lowest-numbered free context at dispatch and holds it until its last node has
+been read. It asks for the bank of its first node in the cycle after dispatch,
+and for the bank of each further node 4 cycles after its previous read was
+granted, which is the hop of the hop latency rule above. Where walks and the
+programming port want one bank in the same cycle, the bank serves them by
+these rules.
+
+================  ==========================================================
+case              outcome
+================  ==========================================================
+any request       The bank grants a read in every cycle in which a walk or a
+                  node operation waits for it, and never grants a walk that
+                  does not wait.
+node operation    The operation takes the bank ahead of every walk (see
+                  Requests that meet on one resource).
+waiting walks     Round robin in increasing context number, starting above
+                  the context that the bank granted last and wrapping from 17
+                  to 0. The starting point is kept through cycles in which
+                  nothing waits and through node operations.
+longest wait      A waiting walk is granted before any other context is
+                  granted twice, so it waits at most 17 cycles, plus one cycle
+                  for each node operation on the bank in that time.
+================  ==========================================================
+
+Consecutive reads of one walk therefore lie at most 4 + 17 = 21 cycles apart
+without node operations. While the walk's link holds credits and carries no
+unicast copies, its copies leave no further apart.
+
+When k walks read all their nodes from one bank and no other walk uses it,
+each walk is granted once in every max(4, k) cycles, and the bank reads
+min(k, 4) nodes in 4 cycles. Four walks are enough to read a node in every
+cycle, and the partition then sends one copy per cycle, the link's own limit.
+With all 18 contexts in one bank, each walk waits 14 cycles after every hop.
+The ring bounds k, because a walk is dispatched only when the ring has room
+for all its copies. Six 12-copy walks fill its 72 slots (see the design plan,
+section Reorder ring and copy rate). A partition whose walks stay in one bank
+therefore reaches the multicast throughput above only while at least four of
+them are in progress.
+
 AHB-Lite slave
 --------------
 
