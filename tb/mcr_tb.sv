@@ -939,6 +939,9 @@ module mcr_tb;
     end
     wait_drain(8000);
     context_burst(groups[2], 7);
+    bank_groups('{lists[0], lists[4], lists[5]});
+    bank_saturation();
+    bank_turn_after_idle();
 
     // walks of three banks meet in bank 0 and 1 with the egress slowed
     for (int g = 0; g < 8; g++) begin
@@ -966,6 +969,103 @@ module mcr_tb;
       send(bench.fresh_multicast(three_copy_group));
     end
     wait_drain(4000);
+  endtask
+
+  localparam int SATURATION_GROUP = 12;
+  localparam int ALONE_GROUP = 13;
+  localparam int JOINING_GROUP = 14;
+  localparam int SPACER_GROUP = 15;
+  localparam int SATURATION_WALKS = 24;
+  localparam int SATURATION_COPIES = 12;
+  localparam int ALONE_COPIES = 8;
+  localparam int HOP_CYCLES = 4;
+  localparam int LONGEST_BANK_WAIT = 17;
+
+  // partition p walks in bank p % 4 only, on a cyclic list of that bank
+  task automatic bank_groups(int bank_lists[3][$]);
+    int lists[4][$];
+    int ports[$];
+
+    foreach (bank_lists[b]) begin
+      lists[b] = bank_lists[b];
+    end
+    lists[3] = '{3, 515, 7, 519};
+    bench.shuffled_ports(ports);
+    bench.write_common_list(lists[3], ports);
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, SATURATION_GROUP, lists[p % 4][0], SATURATION_COPIES);
+      bench.set_entry(p, ALONE_GROUP, lists[p % 4][0], ALONE_COPIES);
+      bench.set_entry(p, JOINING_GROUP, lists[p % 4][1], 1);
+      bench.set_entry(p, SPACER_GROUP, 0, 0);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
+  endtask
+
+  // six 12-copy walks fill the 72-slot ring, more than the 4 that keep a
+  // bank busy through the hop, so the bank reads and the link carries one
+  // copy in every cycle
+  task automatic bank_saturation();
+    real rate;
+
+    clear_rate();
+    hop_largest = 0;
+    rate_watch = 1'b1;
+    hop_watch = 1'b1;
+    for (int i = 0; i < SATURATION_WALKS; i++) begin
+      send(bench.fresh_multicast(SATURATION_GROUP));
+    end
+    wait_drain(4000);
+    rate_watch = 1'b0;
+    hop_watch = 1'b0;
+    rate = copy_rate();
+    clear_rate();
+    $display("one busy bank per partition: %0.3f copies per cycle, copies of a walk at most %0d cycles apart", rate,
+             hop_largest);
+    if (rate < 1.0) begin
+      bench.fail($sformatf("%0.3f copies per cycle from one busy bank, expected 1", rate));
+    end
+    if (hop_largest > HOP_CYCLES + LONGEST_BANK_WAIT) begin
+      bench.fail($sformatf("copies of a walk %0d cycles apart, more than the hop and the longest bank wait",
+                           hop_largest));
+    end
+  endtask
+
+  // a walk alone in its bank holds context 0. A 1-copy walk sent 8 cycles
+  // later takes context 1 and asks for the bank in the cycle of the first
+  // walk's third read, after the bank has idled. Context 1 lies above the
+  // last one granted, so the first walk waits a cycle. Both descriptors
+  // cross an idle partition, and the spacers between them end at lookup
+  task automatic bank_turn_after_idle();
+    int gap;
+    int expected;
+
+    clear_rate();
+    rate_watch = 1'b1;
+    send(bench.fresh_multicast(ALONE_GROUP));
+    repeat (2 * HOP_CYCLES - 1) begin
+      send(bench.fresh_multicast(SPACER_GROUP));
+    end
+    send(bench.fresh_multicast(JOINING_GROUP));
+    wait_drain(2000);
+    rate_watch = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      if (multicast_times[g].size() != ALONE_COPIES + 1) begin
+        bench.fail($sformatf("link %0d: %0d copies of two walks in one bank, expected %0d", g,
+                             multicast_times[g].size(), ALONE_COPIES + 1));
+        continue;
+      end
+      for (int i = 1; i < ALONE_COPIES; i++) begin
+        gap = multicast_times[g][i] - multicast_times[g][i - 1];
+        expected = i == 2 ? HOP_CYCLES + 1 : HOP_CYCLES;
+        if (gap != expected) begin
+          bench.fail($sformatf("link %0d: copies %0d and %0d of a walk %0d cycles apart, expected %0d", g, i - 1, i,
+                               gap, expected));
+        end
+      end
+    end
+    clear_rate();
   endtask
 
   // lists of 24 and 63 copies, longer than the ring holds at full rate
