@@ -940,8 +940,10 @@ module mcr_tb;
     wait_drain(8000);
     context_burst(groups[2], 7);
     bank_groups('{lists[0], lists[4], lists[5]});
-    bank_saturation();
+    bank_saturation(LONG_GROUP, 24);
+    bank_saturation(SHORT_GROUP, 36);
     bank_turn_after_idle();
+    full_walk_records();
 
     // walks of three banks meet in bank 0 and 1 with the egress slowed
     for (int g = 0; g < 8; g++) begin
@@ -971,12 +973,13 @@ module mcr_tb;
     wait_drain(4000);
   endtask
 
-  localparam int SATURATION_GROUP = 12;
+  localparam int LONG_GROUP = 12;
   localparam int ALONE_GROUP = 13;
   localparam int JOINING_GROUP = 14;
   localparam int SPACER_GROUP = 15;
-  localparam int SATURATION_WALKS = 24;
-  localparam int SATURATION_COPIES = 12;
+  localparam int SHORT_GROUP = 16;
+  localparam int LONG_COPIES = 12;
+  localparam int SHORT_COPIES = 4;
   localparam int ALONE_COPIES = 8;
   localparam int HOP_CYCLES = 4;
   localparam int LONGEST_BANK_WAIT = 17;
@@ -993,42 +996,65 @@ module mcr_tb;
     bench.shuffled_ports(ports);
     bench.write_common_list(lists[3], ports);
     for (int p = 0; p < 8; p++) begin
-      bench.set_entry(p, SATURATION_GROUP, lists[p % 4][0], SATURATION_COPIES);
+      bench.set_entry(p, LONG_GROUP, lists[p % 4][0], LONG_COPIES);
       bench.set_entry(p, ALONE_GROUP, lists[p % 4][0], ALONE_COPIES);
       bench.set_entry(p, JOINING_GROUP, lists[p % 4][1], 1);
       bench.set_entry(p, SPACER_GROUP, 0, 0);
+      bench.set_entry(p, SHORT_GROUP, lists[p % 4][1], SHORT_COPIES);
     end
     bench.write_groups(1'b0);
     bench.table_idle();
     run_jobs();
   endtask
 
-  // six 12-copy walks fill the 72-slot ring, more than the 4 that keep a
-  // bank busy through the hop, so the bank reads and the link carries one
-  // copy in every cycle
-  task automatic bank_saturation();
+  // the 72-slot ring holds six 12-copy walks or eighteen 4-copy ones, more
+  // than the 4 that keep a bank busy through the hop, so the bank reads and
+  // the link carries one copy in every cycle. The 4-copy walks hold every
+  // context at once
+  task automatic bank_saturation(int group, int walks);
     real rate;
 
     clear_rate();
     hop_largest = 0;
     rate_watch = 1'b1;
     hop_watch = 1'b1;
-    for (int i = 0; i < SATURATION_WALKS; i++) begin
-      send(bench.fresh_multicast(SATURATION_GROUP));
+    for (int i = 0; i < walks; i++) begin
+      send(bench.fresh_multicast(group));
     end
     wait_drain(4000);
     rate_watch = 1'b0;
     hop_watch = 1'b0;
     rate = copy_rate();
     clear_rate();
-    $display("one busy bank per partition: %0.3f copies per cycle, copies of a walk at most %0d cycles apart", rate,
-             hop_largest);
+    $display("group %0d in one bank per partition: %0.3f copies per cycle, copies of a walk at most %0d cycles apart",
+             group, rate, hop_largest);
     if (rate < 1.0) begin
       bench.fail($sformatf("%0.3f copies per cycle from one busy bank, expected 1", rate));
     end
     if (hop_largest > HOP_CYCLES + LONGEST_BANK_WAIT) begin
       bench.fail($sformatf("copies of a walk %0d cycles apart, more than the hop and the longest bank wait",
                            hop_largest));
+    end
+  endtask
+
+  // 1-copy walks fill all 40 walk records behind held links, which then
+  // free a record every 4 cycles, so that the record FIFO wraps while full
+  // and a record written out of turn overwrites one whose copy waits
+  task automatic full_walk_records();
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b1;
+      receiver_gap[g] = 4;
+    end
+    for (int i = 0; i < 120; i++) begin
+      send(bench.fresh_multicast(JOINING_GROUP));
+    end
+    core_cycles(200);
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b0;
+    end
+    wait_drain(4000);
+    for (int g = 0; g < 8; g++) begin
+      receiver_gap[g] = 1;
     end
   endtask
 
