@@ -906,6 +906,7 @@ module mcr_tb;
     int groups[6];
     int lists[6][$];
     int ports[$];
+    int heads[4];
 
     groups = '{4, 516, 1028, 1540, 5, 6};
     lists[0] = '{4, 520, 12, 528, 20, 536};
@@ -939,10 +940,12 @@ module mcr_tb;
     end
     wait_drain(8000);
     context_burst(groups[2], 7);
-    bank_groups('{lists[0], lists[4], lists[5]});
-    bank_saturation(LONG_GROUP, 24);
-    bank_saturation(SHORT_GROUP, 36);
-    bank_turn_after_idle();
+    bank_groups('{lists[0], lists[4], lists[5]}, heads);
+    bank_saturation();
+    crowded_banks(heads);
+    for (int r = 0; r < 4; r++) begin
+      bank_order_after_idle(r);
+    end
     full_walk_records();
 
     // walks of three banks meet in bank 0 and 1 with the egress slowed
@@ -974,18 +977,22 @@ module mcr_tb;
   endtask
 
   localparam int LONG_GROUP = 12;
-  localparam int ALONE_GROUP = 13;
-  localparam int JOINING_GROUP = 14;
-  localparam int SPACER_GROUP = 15;
+  localparam int SPACER_GROUP = 13;
   localparam int SHORT_GROUP = 16;
+  localparam int SINGLE_GROUP = 20;
   localparam int LONG_COPIES = 12;
   localparam int SHORT_COPIES = 4;
-  localparam int ALONE_COPIES = 8;
   localparam int HOP_CYCLES = 4;
   localparam int LONGEST_BANK_WAIT = 17;
 
-  // partition p walks in bank p % 4 only, on a cyclic list of that bank
-  task automatic bank_groups(int bank_lists[3][$]);
+  // bank of partition p in round r
+  function automatic int round_bank(int partition, int round);
+    return (partition + round) % 4;
+  endfunction
+
+  // a cyclic list in each bank. SHORT_GROUP + r and SINGLE_GROUP + r walk in
+  // bank (p + r) % 4 of partition p, so that four rounds reach every bank
+  task automatic bank_groups(int bank_lists[3][$], output int heads[4]);
     int lists[4][$];
     int ports[$];
 
@@ -995,44 +1002,72 @@ module mcr_tb;
     lists[3] = '{3, 515, 7, 519};
     bench.shuffled_ports(ports);
     bench.write_common_list(lists[3], ports);
+    foreach (lists[b]) begin
+      heads[b] = lists[b][0];
+    end
     for (int p = 0; p < 8; p++) begin
-      bench.set_entry(p, LONG_GROUP, lists[p % 4][0], LONG_COPIES);
-      bench.set_entry(p, ALONE_GROUP, lists[p % 4][0], ALONE_COPIES);
-      bench.set_entry(p, JOINING_GROUP, lists[p % 4][1], 1);
+      bench.set_entry(p, LONG_GROUP, lists[round_bank(p, 0)][0], LONG_COPIES);
       bench.set_entry(p, SPACER_GROUP, 0, 0);
-      bench.set_entry(p, SHORT_GROUP, lists[p % 4][1], SHORT_COPIES);
+      for (int r = 0; r < 4; r++) begin
+        bench.set_entry(p, SHORT_GROUP + r, lists[round_bank(p, r)][1], SHORT_COPIES);
+        bench.set_entry(p, SINGLE_GROUP + r, lists[round_bank(p, r)][0], 1);
+      end
     end
     bench.write_groups(1'b0);
     bench.table_idle();
     run_jobs();
   endtask
 
-  // the 72-slot ring holds six 12-copy walks or eighteen 4-copy ones, more
-  // than the 4 that keep a bank busy through the hop, so the bank reads and
-  // the link carries one copy in every cycle. The 4-copy walks hold every
-  // context at once
-  task automatic bank_saturation(int group, int walks);
+  // six 12-copy walks fill the 72-slot ring, more than the 4 that keep a
+  // bank busy through the hop, so the bank reads and the link carries one
+  // copy in every cycle
+  task automatic bank_saturation();
     real rate;
 
     clear_rate();
     hop_largest = 0;
     rate_watch = 1'b1;
     hop_watch = 1'b1;
-    for (int i = 0; i < walks; i++) begin
-      send(bench.fresh_multicast(group));
+    for (int i = 0; i < 24; i++) begin
+      send(bench.fresh_multicast(LONG_GROUP));
     end
     wait_drain(4000);
     rate_watch = 1'b0;
     hop_watch = 1'b0;
     rate = copy_rate();
     clear_rate();
-    $display("group %0d in one bank per partition: %0.3f copies per cycle, copies of a walk at most %0d cycles apart",
-             group, rate, hop_largest);
+    $display("six walks in one bank: %0.3f copies per cycle, copies of a walk at most %0d cycles apart", rate,
+             hop_largest);
     if (rate < 1.0) begin
       bench.fail($sformatf("%0.3f copies per cycle from one busy bank, expected 1", rate));
     end
     if (hop_largest > HOP_CYCLES + LONGEST_BANK_WAIT) begin
       bench.fail($sformatf("copies of a walk %0d cycles apart, more than the hop and the longest bank wait",
+                           hop_largest));
+    end
+  endtask
+
+  // eighteen 4-copy walks fill the ring and every context of one bank, while
+  // each partition gets one node read in that bank. Reads of one partition
+  // lie far more than a wait apart, so a wait grows by one cycle at most
+  task automatic crowded_banks(int heads[4]);
+    hop_largest = 0;
+    for (int r = 0; r < 4; r++) begin
+      for (int p = 0; p < 8; p++) begin
+        bench.stage(heads[round_bank(p, r)], bench.staged_word);
+        bench.table_command(p, OP_NODE_READ, 1'b0);
+      end
+      hop_watch = 1'b1;
+      for (int i = 0; i < 45; i++) begin
+        send(bench.fresh_multicast(SHORT_GROUP + r));
+      end
+      wait_copies(4000);
+      hop_watch = 1'b0;
+      run_jobs();
+    end
+    $display("eighteen walks in one bank: copies of a walk at most %0d cycles apart", hop_largest);
+    if (hop_largest > HOP_CYCLES + LONGEST_BANK_WAIT + 1) begin
+      bench.fail($sformatf("copies of a walk %0d cycles apart, more than the hop, the longest bank wait and a node read",
                            hop_largest));
     end
   endtask
@@ -1046,7 +1081,7 @@ module mcr_tb;
       receiver_gap[g] = 4;
     end
     for (int i = 0; i < 120; i++) begin
-      send(bench.fresh_multicast(JOINING_GROUP));
+      send(bench.fresh_multicast(SINGLE_GROUP));
     end
     core_cycles(200);
     for (int g = 0; g < 8; g++) begin
@@ -1058,36 +1093,37 @@ module mcr_tb;
     end
   endtask
 
-  // a walk alone in its bank holds context 0. A 1-copy walk sent 8 cycles
-  // later takes context 1 and asks for the bank in the cycle of the first
-  // walk's third read, after the bank has idled. Context 1 lies above the
-  // last one granted, so the first walk waits a cycle. Both descriptors
+  // a 4-copy walk alone in its bank holds context 0. A 1-copy walk sent 8
+  // cycles later takes context 1 and asks for the bank in the cycle of the
+  // first walk's third read, after the bank has idled. Context 1 lies above
+  // the last one granted, so the first walk waits a cycle. Both descriptors
   // cross an idle partition, and the spacers between them end at lookup
-  task automatic bank_turn_after_idle();
+  task automatic bank_order_after_idle(int round);
     int gap;
     int expected;
 
     clear_rate();
     rate_watch = 1'b1;
-    send(bench.fresh_multicast(ALONE_GROUP));
+    send(bench.fresh_multicast(SHORT_GROUP + round));
     repeat (2 * HOP_CYCLES - 1) begin
       send(bench.fresh_multicast(SPACER_GROUP));
     end
-    send(bench.fresh_multicast(JOINING_GROUP));
-    wait_drain(2000);
+    send(bench.fresh_multicast(SINGLE_GROUP + round));
+    wait_copies(2000);
+    core_cycles(20);
     rate_watch = 1'b0;
     for (int g = 0; g < 8; g++) begin
-      if (multicast_times[g].size() != ALONE_COPIES + 1) begin
+      if (multicast_times[g].size() != SHORT_COPIES + 1) begin
         bench.fail($sformatf("link %0d: %0d copies of two walks in one bank, expected %0d", g,
-                             multicast_times[g].size(), ALONE_COPIES + 1));
+                             multicast_times[g].size(), SHORT_COPIES + 1));
         continue;
       end
-      for (int i = 1; i < ALONE_COPIES; i++) begin
+      for (int i = 1; i < SHORT_COPIES; i++) begin
         gap = multicast_times[g][i] - multicast_times[g][i - 1];
         expected = i == 2 ? HOP_CYCLES + 1 : HOP_CYCLES;
         if (gap != expected) begin
-          bench.fail($sformatf("link %0d: copies %0d and %0d of a walk %0d cycles apart, expected %0d", g, i - 1, i,
-                               gap, expected));
+          bench.fail($sformatf("link %0d, bank %0d: copies %0d and %0d of a walk %0d cycles apart, expected %0d", g,
+                               round_bank(g, round), i - 1, i, gap, expected));
         end
       end
     end
