@@ -940,7 +940,7 @@ module mcr_tb;
     end
     wait_drain(8000);
     context_burst(groups[2], 7);
-    bank_groups('{lists[0], lists[4], lists[5]}, heads);
+    bank_groups(heads);
     bank_saturation();
     crowded_banks(heads);
     for (int r = 0; r < 4; r++) begin
@@ -990,27 +990,24 @@ module mcr_tb;
     return (partition + round) % 4;
   endfunction
 
-  // a cyclic list in each bank. SHORT_GROUP + r and SINGLE_GROUP + r walk in
-  // bank (p + r) % 4 of partition p, so that four rounds reach every bank
-  task automatic bank_groups(int bank_lists[3][$], output int heads[4]);
-    int lists[4][$];
+  // in each bank a node that points to itself, in the last row of the upper
+  // macro, so that every context reads each row bit at 1. SHORT_GROUP + r and
+  // SINGLE_GROUP + r walk in bank (p + r) % 4 of partition p, so that four
+  // rounds reach every bank
+  task automatic bank_groups(output int heads[4]);
     int ports[$];
 
-    foreach (bank_lists[b]) begin
-      lists[b] = bank_lists[b];
-    end
-    lists[3] = '{3, 515, 7, 519};
     bench.shuffled_ports(ports);
-    bench.write_common_list(lists[3], ports);
-    foreach (lists[b]) begin
-      heads[b] = lists[b][0];
+    for (int b = 0; b < 4; b++) begin
+      heads[b] = 1020 + b;
+      bench.write_common_list('{heads[b]}, ports);
     end
     for (int p = 0; p < 8; p++) begin
-      bench.set_entry(p, LONG_GROUP, lists[round_bank(p, 0)][0], LONG_COPIES);
+      bench.set_entry(p, LONG_GROUP, heads[round_bank(p, 0)], LONG_COPIES);
       bench.set_entry(p, SPACER_GROUP, 0, 0);
       for (int r = 0; r < 4; r++) begin
-        bench.set_entry(p, SHORT_GROUP + r, lists[round_bank(p, r)][1], SHORT_COPIES);
-        bench.set_entry(p, SINGLE_GROUP + r, lists[round_bank(p, r)][0], 1);
+        bench.set_entry(p, SHORT_GROUP + r, heads[round_bank(p, r)], SHORT_COPIES);
+        bench.set_entry(p, SINGLE_GROUP + r, heads[round_bank(p, r)], 1);
       end
     end
     bench.write_groups(1'b0);
@@ -1028,7 +1025,7 @@ module mcr_tb;
     hop_largest = 0;
     rate_watch = 1'b1;
     hop_watch = 1'b1;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 16; i++) begin
       send(bench.fresh_multicast(LONG_GROUP));
     end
     wait_drain(4000);
@@ -1074,14 +1071,22 @@ module mcr_tb;
 
   // 1-copy walks fill all 40 walk records behind held links, which then
   // free a record every 4 cycles, so that the record FIFO wraps while full
-  // and a record written out of turn overwrites one whose copy waits
+  // and a record written out of turn overwrites one whose copy waits. Every
+  // other run of 16 handles is inverted, since counted handles never set
+  // their high bits
   task automatic full_walk_records();
+    logic [95:0] descriptor;
+
     for (int g = 0; g < 8; g++) begin
       receiver_hold[g] = 1'b1;
       receiver_gap[g] = 4;
     end
     for (int i = 0; i < 120; i++) begin
-      send(bench.fresh_multicast(SINGLE_GROUP));
+      descriptor = bench.fresh_multicast(SINGLE_GROUP);
+      if (i / 16 % 2 == 1) begin
+        descriptor[83:60] = ~descriptor[83:60];
+      end
+      send(descriptor);
     end
     core_cycles(200);
     for (int g = 0; g < 8; g++) begin
