@@ -137,6 +137,33 @@ each run that decided something is linked in the first column.
      - 
      - 
      - 
+   * - `012-bank-arbitration <012-bank-arbitration.rst>`_
+     - both
+     - testbench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `013-hold-and-spine <013-hold-and-spine.rst>`_
+     - both
+     - routed, hold read at FF
+     -
+     -
+     - +12.4 / +8.9 (FF)
+     - 1 track (top)
+     -
+     -
+   * - `014-drc-samples <014-drc-samples.rst>`_
+     - both
+     - DRC, further draws
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
    * - `015-handoff-views <015-handoff-views.rst>`_
      - partition
      - hand-off views, checked
@@ -155,3 +182,12 @@ each run that decided something is linked in the first column.
      - 
      - 
      - 
+   * - `016-release <016-release.rst>`_
+     - both
+     - release sign-off, clean checkout
+     - +61.5 / +52.3
+     - 0
+     - +12.4 / +8.9 (FF)
+     - 1 track (top)
+     - 0 judged
+     - 4,775 / 7,182
