@@ -23,110 +23,151 @@ egress logic at the east end.
 Targets and results
 -------------------
 
-Figures come from the runs recorded in [runs/](runs/index.rst), named in
-each row, on the commit named in the status below. SS is 0.63 V and 100 C,
-FF the fast corner.
+Every figure comes from run 016, the release run: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit 38d847f with an
+empty `build/` ([runs/016-release.rst](runs/016-release.rst)). Bench figures
+come from the runs of the testbench named in the row, which that sign-off
+ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 
 | target | limit | partition (`mcr_part`) | top (`mcr_top`) |
 |---|---|---|---|
-| setup, core_clk, func, SS, 5% OCV | met | +61.5 ps (run 010) | +52.3 ps (run 010) |
-| setup, shift mode (100 MHz), SS | met | +3.642 ns (run 010) | +1.818 ns (run 010) |
-| hold, SS and FF | met | +44.2 ps SS, +12.4 ps FF (run 010) | +41.2 ps SS, +8.9 ps FF (run 010) |
-| flat timing, both levels | met | | setup +30.2 ps SS, hold +8.9 ps FF in both modes (run 010) |
-| SLVT share of cells | at most 35% | 2.3% of 27,699 placed cells (run 010) | 0% of 41,241 (run 010) |
-| static IR drop | 0.8% partition, 2.2% top | 0.27% (run 010) | 1.95% (13.7 mV, run 010) |
+| setup, core_clk, func, SS, 5% OCV | met | +61.5 ps | +52.3 ps |
+| setup, shift mode (100 MHz), SS | met | +3.642 ns | +1.818 ns |
+| hold, SS and FF | met | +44.2 ps SS, +12.4 ps FF | +41.2 ps SS, +8.9 ps FF |
+| flat timing, both levels | met | | setup +30.2 ps SS, hold +8.9 ps FF, in both modes |
+| SLVT share of cells | at most 35% | 2.3% of 27,699 placed cells | 0% of 41,241 |
+| static IR drop | 0.8% partition, 2.2% top | 0.27% | 1.95% (13.7 mV, VSS) |
 | hop latency, uncontended | at most 4 cycles | 4 cycles (bench run `hop`) | same run |
 | copy rate, sustained workload | at least 0.9 copies per cycle per partition | 0.998 (bench run `workload`) | same run |
 | copy rate, one 16-copy list in every 16 | at least 0.9 | 1.000 (bench run `mix`) | same run |
+| copy rate, walks confined to one bank | 1 copy per cycle from four walks on | 1.000 (bench run `banks`, run 012) | same run |
 | copy rate, 24- and 63-copy lists | reported | 0.72 and 0.288 (bench run `long`) | same run |
 | 256x64 instances | none | none in netlist, DEF and GDS | none in netlist, DEF and GDS |
 | synthesized cells | at most 44,000 / 30,000 | 20,969 | 23,347 of its own |
 | block | about 191,000 cells, 96 macros | | 191,063 logic cells as sign-off counts them (8 x 20,965 + 23,343), 96 macros |
 | outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, 52.0% at the floorplan | 626 x 312.12 um, channels 9.936 um |
-| sign-off verdict | SIGNOFF PASS | PASS (run 010) | PASS (run 010) |
+| mutants caught (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 18 of 20 |
+| DRC markers judged | none | 0 (37 of 182 windows; 100 over seven draws, run 014) | 0 (404 of 2,016 windows; 565 over two draws, run 014) |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars |
 
 All timing is with extracted parasitics and propagated clocks on the routed
 databases. The macro has a typical-only view, so its timing and power, and
 the IR figures, are estimates.
 
-Status
-------
+Release 1.0
+-----------
 
-The layouts and sign-off figures come from run 010, a clean `make signoff`
-of commit eb0cea7, which built both levels from an empty `build/`. Later
-commits change only the testbench (aeb80c3 and 38dfade, tests that catch
-more mutants), the equivalence job (05b5cf9), the pending list (2f963d5) and
-the documents. The top's whole sign-off ran again at 2f963d5 on the same
-build, and the partition's testbench checks (design, bench, coverage,
-gatesim, mutants) ran again at that commit and passed. CI (`make ci`, 7 of 7
-steps) passed on a clean clone of 7398b80.
+Release 1.0 is commit 38d847f, signed off by run 016. Both levels gave
+SIGNOFF PASS with the release bars (nothing open: `mcr_part` 29 checks, `mcr_top` 30 checks), flat
+timing is met in both modes at SS and FF, every own check passed, and the
+hand-off views were written and checked. The run took 123 minutes. Later
+commits change only this README, `runs/` and `scripts/drc_windows.py`, a
+script that reads the DRC windows for run 014 and that no build step uses.
+
+The hand-off is built by `make signoff`, or by `make handoff` once both
+levels are laid out (`make mcr_part-final mcr_part-views mcr_top-final`).
+It writes each level's GDS, database and DEF, LEF, Liberty at SS, TT and FF,
+netlist with and without supply pins, SPEF, SDC for each mode and corner,
+and a manifest with checksums under `build/handoff/LEVEL/`. `make
+handoff-check` reads the SDC alone and the timing views back against the
+database and sign-off (run 015). The views, their corners and their limits
+are described in the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Closed:
 
-- `mcr_part` is signed off: SIGNOFF PASS with 27 checks passed in run 010,
-  figures in `runs/signoff.csv`.
-- `mcr_top` is signed off: its whole sign-off at commit 2f963d5, on the
-  layout that the clean `make signoff` of eb0cea7 built, gave SIGNOFF PASS
-  with 28 checks passed, DRC among them (404 windows, no marker outside
-  the rules that stock ASAP7 blocks also break). Figures are in
-  `runs/signoff.csv`, and flat timing across both levels is met.
-- `make signoff` ran from a clean checkout (run 010). It stopped at the
-  top's sign-off on a stale row of the pending list, and the top's whole
-  sign-off, flat timing and the project's own checks were then run on the
-  same build, after the row was removed.
+- Both levels are signed off by one uninterrupted `make signoff` from a clean
+  checkout (run 016): SIGNOFF PASS at `mcr_part` and `mcr_top` with the
+  release bars, flat timing met in both modes at SS and FF, every own check
+  passing, and the hand-off written and checked.
+- `make signoff` (`scripts/make_signoff.sh`) runs every step whose inputs
+  were made, so that one run shows every failure, and ends with one line a
+  level. Flat timing has a verdict of its own, seen to fail on a hold miss
+  and on a missing summary (`make checks-selftest`).
+- The locked limits hold the partition's frozen outline as a goal on
+  `die_area_um2`, and the lock check passes.
+- The testbench drives every input 0.1 ns after its clock edge in both
+  domains (run 011). Walks had produced no copies with the core inputs
+  driven that way, in Verilator only: it keeps one pending value for each
+  delayed assignment, so the bench's delayed write of `egr_credit` in a loop
+  over the links reached link 7 alone. The bench now writes the vector
+  whole. No race of the gated macro clocks was found.
+- Node bank arbitration is specified (interface specification, section Node
+  bank arbitration): a bank grants a read in every cycle in which a walk or
+  a node operation waits, waiting walks are served round robin by context,
+  and a walk waits at most 17 cycles. The `banks` run checks the copy rate
+  and the gap between a walk's copies through the ports (run 012).
+- The hand-off views and their check (run 015), and the integration notes
+  with ports by edge, supplies, clocks, scan, memory map and views.
+- The top's 570 supply points are generated by `scripts/bump_points.py` from
+  the bump array, checked in CI against it and against the M9 straps.
+  `.ci/run` installs the Debian packages that CI needs.
 - The second review's five cases (design review, findings R10 to R14) each
-  have a directed testbench check. Two failed on the design and were fixed:
-  walk contexts now free at the last node, with a FIFO of 40 walk records
-  (the mixed-length run went from 0.744 to 1.000 copies per cycle), and the
-  first `ing_credit` waits 8 cycles after reset so that a partner leaving
-  reset up to 4 cycles apart loses no credit. The other three were already
-  handled, and the specification now states them.
-- The testbench passes all twelve runs at both levels, with line and branch
-  coverage and mutants within their bars. Tests added for the earlier mutant
-  survivors catch an inverted partition `desc_credit`, a stuck dispatcher
-  credit bit, a stuck read-abort bit, every fence-target bit and the reset
-  term of clock gates whose registers take a reset. Later tests fill all 18
-  walk contexts at once and read back every node bit at both values from
-  each bank, which catch faults in the highest contexts and in the node-read
-  path. Each was seen to catch its fault on a copy of the RTL.
-- The testbench drives every input 0.1 ns after its clock edge, in both
-  domains. Walks had produced no copies with the core inputs driven that
-  way, in Verilator only, because it keeps one pending value and bit
-  position for each delayed assignment, and the bench's delayed write of
-  `egr_credit` in a loop over the links reached link 7 alone. The bench now
-  writes that vector whole, and all twelve runs pass at both levels, in
-  both simulators and on the netlists, with the same figures (run 011). No
-  race of the gated clocks was found.
-- The project's own checks pass on the final netlists of both levels: scan
-  shift through every chain (two in the partition, nineteen at the top), no
-  unknown control output after reset, SLVT share, and no 256x64 name.
+  have a directed testbench check, and the two that failed on the design
+  were fixed before this release (walk records, the first `ing_credit` 8
+  cycles after reset).
 - RTL freeze was declared at commit 17e34bb with the partition outline (die
   122.688 x 133.92 um, core 118.368 x 130.14 um at (2.16, 2.16)). Three RTL
   changes followed for the review findings R12 and R14, the last at commit
-  321c394. The outline was kept, and the partition fills it to 52.0% at the
-  floorplan.
+  321c394, and none since.
 
-Open:
+Open, with the reason each stays:
 
-- Mutants that no test catches: a bank arbiter request bit stuck at 1 only
-  reorders walks that contend for a bank, for which the specification sets
-  no order or latency, and the reset term of a clock gate whose registers
-  have no reset (ring slots, intake results, walk records) changes nothing
-  that a port shows.
+- Hold at FF is met with thin margins: +8.9 ps at the top (sign-off and
+  flat) and +12.4 ps in the partition. The worst paths are unicast queue
+  entries and egress credit inputs at the top and a macro address pin in the
+  partition. The flow's hold repair works on global-route estimates, which
+  are slower than the extracted wires on these short paths, so its 20 ps
+  margin ends at 9 to 13 ps (run 013). A wider margin at the top stopped
+  the repair at its buffer limit; a hold repair after detailed routing on
+  extracted parasitics is the fix and was not written.
+- DRC: sign-off checks a sample of windows. Seven draws covered 100 of the
+  partition's 182 windows and two draws 565 of the top's 2,016 (run 014).
+  The partition's 90% was not reached, because later draws mostly repeat
+  windows already checked, and the top's second further draw was stopped to
+  give the release run its cores. No judged marker was found in any draw.
+- Mutants that no test catches (run 012). In the default draw these are
+  only the reset terms of clock gates whose registers take no reset, which
+  change nothing that a port shows. Two further draws at each level on the
+  release's testbench meet both bars (partition 28 and 30 of 30, top 29
+  and 27 of 30) and leave survivors that no test was written for: the
+  partition's node read decode and fence delay reset value, and at the top
+  the egress arbiter's turn and grant terms, the unicast free count's reset
+  value, a fence target bit, the dispatcher's unicast pop, the AHB guard
+  and a bank arbiter's hold term. A fault that delays the walk a node
+  operation meets by one round also passes the banks run, since the bench
+  cannot place a node operation in a chosen core cycle.
+- The twelve bench runs took 40 s at the partition's sign-off and 51 s at
+  the top's in the release run, above the 40 s that sign-off advises for
+  gatesim and mutants, because the banks run grew to about 14,000 cycles
+  (run 012). The checks passed; a shorter banks run was drafted after the
+  release and is not in it.
+- The top's global route ends one track over the router's adjusted
+  capacity on one M4 gcell edge where the spine meets the east column, with
+  physical tracks free and the detailed route clean. Its nets are the
+  eastbound egress data, one column row's registers and the AHB slave's
+  write data (run 013). Widening the spine there was not tried.
+- The kit has one set of RC rules, so one SPEF serves every corner and the
+  hand-off has no maximum or minimum RC view. The timing views lose the
+  credit of a port's shared clock path and the partitions' own derate
+  (run 015).
+- The sign-off command refuses `--release` and `--record` in one run, so
+  the release run compared its figures with the record of run 010, on the
+  same layout, and its record check passed at both levels. A
+  record run of its own was started for the partition and stopped to give
+  the release run its cores, so `runs/signoff.csv` holds run 010's figures,
+  which equal run 016's to the reported digits.
 - The walk record FIFO has 40 entries under a 6-bit read pointer. Pointer
   values of 40 and above never occur, and synthesis and the equivalence
   reference treat a read there as undefined.
-- The top's global route ends one track into the router's reserve on one
-  gcell edge of the spine, with physical tracks still free. The route gate
-  accepts that and fails on edges short of tracks or on router violations,
-  and the detailed route is clean. The spine has little room to spare.
 - The router's crosstalk buffering is off at the top, since no limit asks
-  for it, and crosstalk is not analysed. Hold at FF is thin at the top
-  (+8.9 ps at sign-off and flat) and in the partition (+12.4 ps).
+  for it, and crosstalk is not analysed.
 - The macro has a typical-only timing and power view, so every figure that
-  touches it (H2 timing, macro power, IR drop) is an estimate.
-- DRC in sign-off runs on a sample of windows (404 of the top's) and leaves
-  out the rule classes that stock ASAP7 blocks also break.
+  touches it (macro timing, macro power, IR drop) is an estimate.
+- Coverage does not reach the branch of the AHB slave's core interface in
+  which a request falls in the one-cycle execute state (the withheld
+  acknowledge of design review finding R4), and AHB transfers take one hclk
+  cycle longer in Verilator than in the four-state simulator, which was not
+  traced (run 011).
 
 Building and testing
 --------------------
@@ -147,12 +188,17 @@ runs, in order:
 The last line of `make ci` counts the steps that passed and failed.
 
 `make signoff` builds both levels from synthesis to GDS, runs each level's
-whole sign-off, flat timing and the project's own checks (`make checks
-CHECK_STAGE=final`). `SIGNOFF_THREADS=N` sets sign-off's cores and
-`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. It takes
-about two hours, most of it in the top's DRC. `make checks-selftest` shows
-each own check failing on its bad input under `tests/cases/`. The cycle
-model of a partition's copy rate is `scripts/walk_rate.py`.
+whole sign-off, flat timing with its verdict, the project's own checks
+(`make checks-part`, `make checks-top` with `CHECK_STAGE=final`), the
+hand-off views and their check. A step runs whenever the steps that make its
+inputs passed, its log goes to `build/signoff_logs/`, and the run ends with
+one line a level and fails when any step failed. `SIGNOFF_THREADS=N` sets
+sign-off's cores and `SIGNOFF_FLAGS` passes options such as `--release` or
+`--record` (the sign-off command takes them only in separate runs). It
+takes about two and a half hours, most of it in the top's DRC. `make
+checks-selftest` shows each own check failing on its bad input under
+`tests/cases/`. The cycle model of a partition's copy rate is
+`scripts/walk_rate.py`.
 
 Needed tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout, and the synthesis,
