@@ -32,9 +32,9 @@ CHECK_TOP_STEPS := scan-top reset-rtl reset-synth reset-netlist slvt-top
 CHECK_STEPS := $(CHECK_PART_STEPS) $(CHECK_TOP_STEPS)
 CHECK_SELFTESTS := selftest-scan-link selftest-scan-enable selftest-reset-slot_flag selftest-reset-gate_shut \
   selftest-slvt selftest-slvt-truncated selftest-global-route-short selftest-global-route-unread \
-  selftest-flat-hold-miss selftest-flat-missing
+  selftest-flat-hold-miss selftest-flat-missing selftest-drc-full
 
-.PHONY: check-global-route check-flat checks checks-part checks-top checks-selftest $(addprefix check-,$(CHECK_STEPS)) $(CHECK_SELFTESTS)
+.PHONY: check-global-route check-flat check-drc-full-part checks checks-part checks-top checks-selftest $(addprefix check-,$(CHECK_STEPS)) $(CHECK_SELFTESTS)
 
 # the kit has cell models for RVT only, and the LVT and SLVT cells share their function
 CHECK_KIT_MODELS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
@@ -184,3 +184,15 @@ selftest-flat-missing:
 # flat timing met in both modes at both corners
 check-flat:
 	python3 $(CHECKS_PROJECT)/scripts/flat_verdict.py $(FLAT_SUMMARIES)
+
+# whole-die DRC with the flow's deck, beside sign-off's sample of windows
+CHECK_DRC_THREADS ?= 4
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_PART_GDS ?= $(CHECKS_PROJECT)/build/mcr_part/final.gds
+check-drc-full-part:
+	$(CHECK_PYTHON) $(CHECKS_PROJECT)/scripts/drc_full.py $(CHECK_PART_GDS) $(CHECK_RUN)/drc_full_part $(CHECK_DRC_THREADS)
+
+selftest-drc-full:
+	mkdir -p $(CHECKS_BUILD)/selftest
+	$(CHECK_PYTHON) $(CHECKS_CASES)/drc_m2_spacing.py $(CHECKS_BUILD)/selftest/drc_m2_spacing.gds
+	$(call expect_failure,check-drc-full-part CHECK_PART_GDS=$(CHECKS_BUILD)/selftest/drc_m2_spacing.gds CHECK_RUN=$(CHECKS_BUILD)/selftest,judged rule M2.S)
