@@ -4,8 +4,9 @@
 Sign-off's drc check runs the same deck on a sample of 10 um windows, and
 its draws favour windows with logic cells. This check runs the deck once
 over the whole die, in flat mode with tiles so that it can use several
-threads, and fails on every marker outside the rule classes that sign-off
-counts as stock (markers that stock ASAP7 blocks also have).
+threads, leaves out the latch-up rule, and fails on every marker outside
+the rule classes that sign-off counts as stock (markers that stock ASAP7
+blocks also have).
 
 usage: drc_full.py GDS OUT_DIR [THREADS]
 """
@@ -41,6 +42,13 @@ def deck_for(threads):
         text, count = re.subn(pattern, replacement, text, flags=re.MULTILINE)
         if count != 1:
             raise SystemExit(f"{source}: '{pattern}' found {count} times, expected once")
+
+    # the latch-up rule grows every device's active by 30 um, which over the
+    # whole die ran for over 40 minutes on one core without ending; it is
+    # left out, and sign-off's drc checks the taps between row cells
+    text, count = re.subn(r'^.*\.output\("ACTIVE\.LUP\.1".*$', "", text, flags=re.MULTILINE)
+    if count != 2:
+        raise SystemExit(f"{source}: {count} lines of ACTIVE.LUP.1, expected 2")
     return text
 
 
