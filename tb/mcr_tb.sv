@@ -901,6 +901,21 @@ module mcr_tb;
     $display("FIGURE hop_cycles %0d", hop_largest);
   endtask
 
+  localparam int LONG_GROUP = 518;
+  // written with a count of 0 beside group 516
+  localparam int SPACER_GROUP = 519;
+  localparam int SHORT_GROUP = 16;
+  localparam int SINGLE_GROUP = 20;
+  localparam int LONG_COPIES = 12;
+  localparam int SHORT_COPIES = 3;
+  localparam int HOP_CYCLES = 4;
+  localparam int LONGEST_BANK_WAIT = 17;
+
+  // bank of partition p in round r
+  function automatic int round_bank(int partition, int round);
+    return (partition + round) % 4;
+  endfunction
+
   // lookups that alternate group macros, walks that alternate the halves of one bank
   task automatic test_banks();
     int groups[6];
@@ -923,7 +938,7 @@ module mcr_tb;
       end
     end
     for (int p = 0; p < 8; p++) begin
-      bench.set_entry(p, 7, lists[2][0], 3);
+      bench.set_entry(p, LONG_GROUP, 1020 + round_bank(p, 0), LONG_COPIES);
     end
     bench.write_groups(1'b0);
     bench.table_idle();
@@ -939,7 +954,6 @@ module mcr_tb;
       end
     end
     wait_drain(8000);
-    context_burst(groups[2], 7);
     bank_groups(heads);
     bank_saturation();
     crowded_banks(heads);
@@ -961,35 +975,6 @@ module mcr_tb;
     wait_drain(20000);
   endtask
 
-  // every walk context busy at once. All nodes sit in bank 0, which reads
-  // one node per cycle, so walks last longer than dispatch takes to start
-  // them and pile up. Eighteen 4-copy walks fill the 72-slot ring exactly,
-  // and 3-copy walks leave slots spare, so that dispatch waits for a context
-  task automatic context_burst(int four_copy_group, int three_copy_group);
-    for (int i = 0; i < 20; i++) begin
-      send(bench.fresh_multicast(four_copy_group));
-    end
-    wait_copies(4000);
-    for (int i = 0; i < 30; i++) begin
-      send(bench.fresh_multicast(three_copy_group));
-    end
-    wait_drain(4000);
-  endtask
-
-  localparam int LONG_GROUP = 12;
-  localparam int SPACER_GROUP = 13;
-  localparam int SHORT_GROUP = 16;
-  localparam int SINGLE_GROUP = 20;
-  localparam int LONG_COPIES = 12;
-  localparam int SHORT_COPIES = 4;
-  localparam int HOP_CYCLES = 4;
-  localparam int LONGEST_BANK_WAIT = 17;
-
-  // bank of partition p in round r
-  function automatic int round_bank(int partition, int round);
-    return (partition + round) % 4;
-  endfunction
-
   // in each bank a node that points to itself, in the last row of the upper
   // macro, so that every context reads each row bit at 1. SHORT_GROUP + r and
   // SINGLE_GROUP + r walk in bank (p + r) % 4 of partition p, so that four
@@ -1003,8 +988,6 @@ module mcr_tb;
       bench.write_common_list('{heads[b]}, ports);
     end
     for (int p = 0; p < 8; p++) begin
-      bench.set_entry(p, LONG_GROUP, heads[round_bank(p, 0)], LONG_COPIES);
-      bench.set_entry(p, SPACER_GROUP, 0, 0);
       for (int r = 0; r < 4; r++) begin
         bench.set_entry(p, SHORT_GROUP + r, heads[round_bank(p, r)], SHORT_COPIES);
         bench.set_entry(p, SINGLE_GROUP + r, heads[round_bank(p, r)], 1);
@@ -1015,9 +998,9 @@ module mcr_tb;
     run_jobs();
   endtask
 
-  // six 12-copy walks fill the 72-slot ring, more than the 4 that keep a
-  // bank busy through the hop, so the bank reads and the link carries one
-  // copy in every cycle
+  // six 12-copy walks fill the 72-slot ring, so that dispatch waits for
+  // ring space, and are more than the 4 that keep a bank busy through the
+  // hop. The bank reads and the link carries one copy in every cycle
   task automatic bank_saturation();
     real rate;
 
@@ -1025,7 +1008,7 @@ module mcr_tb;
     hop_largest = 0;
     rate_watch = 1'b1;
     hop_watch = 1'b1;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 12; i++) begin
       send(bench.fresh_multicast(LONG_GROUP));
     end
     wait_drain(4000);
@@ -1044,18 +1027,21 @@ module mcr_tb;
     end
   endtask
 
-  // eighteen 4-copy walks fill the ring and every context of one bank, while
-  // each partition gets one node read in that bank. Reads of one partition
-  // lie far more than a wait apart, so a wait grows by one cycle at most
+  // eighteen 3-copy walks hold every context with ring slots to spare, so
+  // that dispatch waits for a context. In the first round each partition
+  // also gets one node read in that bank, which lengthens a wait by one
+  // cycle at most
   task automatic crowded_banks(int heads[4]);
     hop_largest = 0;
     for (int r = 0; r < 4; r++) begin
-      for (int p = 0; p < 8; p++) begin
-        bench.stage(heads[round_bank(p, r)], bench.staged_word);
-        bench.table_command(p, OP_NODE_READ, 1'b0);
+      if (r == 0) begin
+        for (int p = 0; p < 8; p++) begin
+          bench.stage(heads[round_bank(p, r)], bench.staged_word);
+          bench.table_command(p, OP_NODE_READ, 1'b0);
+        end
       end
       hop_watch = 1'b1;
-      for (int i = 0; i < 45; i++) begin
+      for (int i = 0; i < 36; i++) begin
         send(bench.fresh_multicast(SHORT_GROUP + r));
       end
       wait_copies(4000);
@@ -1081,14 +1067,14 @@ module mcr_tb;
       receiver_hold[g] = 1'b1;
       receiver_gap[g] = 4;
     end
-    for (int i = 0; i < 120; i++) begin
+    for (int i = 0; i < 100; i++) begin
       descriptor = bench.fresh_multicast(SINGLE_GROUP);
       if (i / 16 % 2 == 1) begin
         descriptor[83:60] = ~descriptor[83:60];
       end
       send(descriptor);
     end
-    core_cycles(200);
+    core_cycles(120);
     for (int g = 0; g < 8; g++) begin
       receiver_hold[g] = 1'b0;
     end
@@ -1098,7 +1084,7 @@ module mcr_tb;
     end
   endtask
 
-  // a 4-copy walk alone in its bank holds context 0. A 1-copy walk sent 8
+  // a 3-copy walk alone in its bank holds context 0. A 1-copy walk sent 8
   // cycles later takes context 1 and asks for the bank in the cycle of the
   // first walk's third read, after the bank has idled. Context 1 lies above
   // the last one granted, so the first walk waits a cycle. Both descriptors
