@@ -1008,7 +1008,11 @@ module mcr_tb;
     hop_largest = 0;
     rate_watch = 1'b1;
     hop_watch = 1'b1;
-    for (int i = 0; i < 12; i++) begin
+
+    // with fewer walks the measured middle of the stream still drains copies
+    // read while the ring filled, and a bank that idles one cycle in seven
+    // goes unseen
+    for (int i = 0; i < 24; i++) begin
       send(bench.fresh_multicast(LONG_GROUP));
     end
     wait_drain(4000);
