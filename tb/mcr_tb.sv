@@ -1061,7 +1061,9 @@ module mcr_tb;
 
   // 1-copy walks fill all 40 walk records behind held links, which then
   // free a record every 4 cycles, so that the record FIFO wraps while full
-  // and a record written out of turn overwrites one whose copy waits. Every
+  // and a record written out of turn overwrites one whose copy waits. Of the
+  // 120 walks about 40 leave on credits that the links already hold, 40
+  // fill the records and 40 pass every record while all are taken. Every
   // other run of 16 handles is inverted, since counted handles never set
   // their high bits
   task automatic full_walk_records();
@@ -1071,14 +1073,14 @@ module mcr_tb;
       receiver_hold[g] = 1'b1;
       receiver_gap[g] = 4;
     end
-    for (int i = 0; i < 100; i++) begin
+    for (int i = 0; i < 120; i++) begin
       descriptor = bench.fresh_multicast(SINGLE_GROUP);
       if (i / 16 % 2 == 1) begin
         descriptor[83:60] = ~descriptor[83:60];
       end
       send(descriptor);
     end
-    core_cycles(120);
+    core_cycles(200);
     for (int g = 0; g < 8; g++) begin
       receiver_hold[g] = 1'b0;
     end
