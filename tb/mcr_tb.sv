@@ -938,6 +938,7 @@ module mcr_tb;
       end
     end
     for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, 7, lists[2][0], 3);
       bench.set_entry(p, LONG_GROUP, 1020 + round_bank(p, 0), LONG_COPIES);
     end
     bench.write_groups(1'b0);
@@ -954,6 +955,7 @@ module mcr_tb;
       end
     end
     wait_drain(8000);
+    context_burst(groups[2], 7);
     bank_groups(heads);
     bank_saturation();
     crowded_banks(heads);
@@ -973,6 +975,21 @@ module mcr_tb;
       end
     end
     wait_drain(20000);
+  endtask
+
+  // every walk context busy at once. All nodes sit in bank 0, which reads
+  // one node per cycle, so walks last longer than dispatch takes to start
+  // them and pile up. Eighteen 4-copy walks fill the 72-slot ring exactly,
+  // and 3-copy walks leave slots spare, so that dispatch waits for a context
+  task automatic context_burst(int four_copy_group, int three_copy_group);
+    for (int i = 0; i < 20; i++) begin
+      send(bench.fresh_multicast(four_copy_group));
+    end
+    wait_copies(4000);
+    for (int i = 0; i < 30; i++) begin
+      send(bench.fresh_multicast(three_copy_group));
+    end
+    wait_drain(4000);
   endtask
 
   // in each bank a node that points to itself, in the last row of the upper
@@ -1031,10 +1048,9 @@ module mcr_tb;
     end
   endtask
 
-  // eighteen 3-copy walks hold every context with ring slots to spare, so
-  // that dispatch waits for a context. In the first round each partition
-  // also gets one node read in that bank, which lengthens a wait by one
-  // cycle at most
+  // eighteen 3-copy walks hold every context of the bank with ring slots to
+  // spare. In the first round each partition also gets one node read in that
+  // bank, which lengthens a wait by one cycle at most
   task automatic crowded_banks(int heads[4]);
     hop_largest = 0;
     for (int r = 0; r < 4; r++) begin
