@@ -128,3 +128,12 @@ each run that decided something is linked in the first column.
      - 1 track into the reserve, 0 edges short
      - 0
      - 7,182
+   * - `012-bank-arbitration <012-bank-arbitration.rst>`_
+     - both
+     - testbench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
