@@ -100,11 +100,27 @@ Closed:
 
 Open:
 
-- Mutants that no test catches: a bank arbiter request bit stuck at 1 only
-  reorders walks that contend for a bank, for which the specification sets
-  no order or latency, and the reset term of a clock gate whose registers
-  have no reset (ring slots, intake results, walk records) changes nothing
-  that a port shows.
+- Mutants that no test catches, in draws of three seeds at each level
+  (run 012). These change nothing that a port shows: the reset term of a
+  clock gate whose registers have no reset (ring slots, intake results, walk
+  records, copy buffer entries), which only keeps the gate shut during
+  reset, a clock gate held open at the east stage of a link, whose register
+  is read only with the valid bit of the same cycle, and the partition's
+  read data register loaded by every table operation, which the top takes
+  only with the done pulse of a read. A fence delay that starts at 4 after
+  reset ends a fence that was never issued 5 cycles after the partition
+  leaves reset, and the earliest command tried, one that waited through a
+  core reset, reached the partition 5 cycles later still. A bank arbiter
+  whose pointer moves during a node operation makes one walk wait a round
+  more, which a port shows only when that walk is the oldest in its
+  partition, and the testbench cannot choose the cycle in which a node
+  operation arrives.
+  Seven others need tests in other runs: the dispatcher's unicast credit
+  count of one link (nine unicast descriptors for one held link), the
+  slave's guard after hresetn, a fence target bit held at 1 after loading,
+  a unicast freed pulse set by reset, and in the egress arbiter a turn
+  weight taken from the wrong source, the own-source term of a grant and
+  the first turn after reset.
 - The testbench drives the core inputs at the clock edge. With them driven
   0.1 ns after the edge, walks produced no copies in one simulator while the
   four-state simulator passed. The cause was not found. A race in zero-delay
