@@ -11,12 +11,14 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include flow/mcr_part/part.mk
 include flow/mcr_top/top.mk
+include flow/handoff/handoff.mk
 include checks/checks.mk
 
 help:
 	@echo "make ci         the checks that continuous integration runs"
 	@echo "make bench      testbench runs at both levels through sign-off"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff    views of both routed levels for chip integration, under build/handoff"
 
 # lock, design, testbench, coverage and mutants at both levels
 bench: bench-top bench-part
@@ -38,7 +40,18 @@ signoff:
 top-early: mcr_top-views mcr_top-synth
 	$(MAKE) --no-print-directory mcr_top-early
 
-CI_STEPS ?= bench-top bench-part mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early top-early
+# the top's supply points against their bump array; a copy with one point moved and a layout with the nets of
+# two straps swapped must fail
+supply-points:
+	python3 scripts/bump_points.py --check signoff/mcr_top.toml
+	@! output=$$(python3 scripts/bump_points.py --check tests/cases/bump_point_moved.toml) \
+	  && grep 'VDD point 130 is' <<< "$$output" \
+	  || { echo "supply points: tests/cases/bump_point_moved.toml did not fail on its moved point"; exit 1; }
+	@! output=$$(python3 scripts/bump_points.py --layout tests/cases/bump_straps_swapped.def) \
+	  && grep -m 1 'lies on VSS' <<< "$$output" \
+	  || { echo "supply points: tests/cases/bump_straps_swapped.def did not fail on its swapped straps"; exit 1; }
+
+CI_STEPS ?= supply-points bench-top bench-part mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early top-early
 
 ci:
 	@mkdir -p build/ci
@@ -56,4 +69,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: help bench bench-top bench-part signoff top-early ci
+.PHONY: help bench bench-top bench-part signoff top-early supply-points ci
