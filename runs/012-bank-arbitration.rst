@@ -147,6 +147,58 @@ The commits are those of the branch when each run ended, and the working
 tree may have held later edits. The top's seed 2 on c452281 missed the bar
 for all modules (25 of 30).
 
+After the release
+-----------------
+
+The banks run was shortened after the release, on its own branch (commits
+d1d843a to fc1b06f, merged with the release as 916d031). The crowded rounds
+use 3-copy walks, which hold every context of a bank with ring slots to
+spare, and send their node reads in the first round only. The six-walk
+group shares the group word of group 516, and the six-walk phase sends 24
+walks instead of 16. The order check after an idle cycle now sees copy gaps
+of 4 and 5 cycles.
+
+Three shorter versions were tried and dropped on the way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change tried
+     - what it missed
+   * - 12 walks in the six-walk phase
+     - the grant to a walk that does not wait gave 1.000 copies per cycle,
+       since the measured middle of the stream still drained copies read
+       while the ring filled (0.960 with 16 walks, 0.900 with 24)
+   * - 100 walks and a shorter hold in the record test
+     - record 19 written out of turn, since the FIFO no longer passed every
+       record while all were taken
+   * - the bank 0 burst left out
+     - partition mutant 25 of the default draw, a next-pointer bit of
+       context 14 taken from bank 3's read data, since the crowded node
+       points to itself with every row bit at 1
+
+============================================  ==============  ==============
+figure                                        release         after
+============================================  ==============  ==============
+banks run, core cycles                        about 14,000    13,684
+six-walk rate on the idle-grant fault         0.960           0.900
+all twelve runs, partition and top, seconds   40 and 51       44 and 43
+============================================  ==============  ==============
+
+The six mutant runs of the table above were repeated on fc1b06f, before the
+merge, and gave the same counts and survivors at every level and draw. On
+the merge, the default draws gave 30 of 30 and 20 of 20 in the partition,
+where mutants 6 and 25 fail the banks run, and 30 of 30 and 18 of 20 at
+the top, with the same two clock gate reset terms left (90 and 92).
+
+The bench time stays above 40 s because every run of the merged testbench
+is slower, not only the banks run. Back to back, the merged binary took
+1.71 s against 1.30 s for the mix run and 3.54 s against 2.93 s for the
+parity run, which the branch did not change. The testbench's inputs change
+0.1 ns after the edge since run 011, which adds a fifth to a third to each
+run. Before the merge the twelve runs took 31.6 s and 34.9 s.
+
 Not run
 -------
 
@@ -155,3 +207,5 @@ sign-off. The longest wait of 17 cycles was not reached at the ports: it
 needs walks from three other banks to arrive in context order, and the runs
 reach 19-cycle gaps between copies at most. The rule was read from the RTL,
 not from the plan, which names only programming first and round robin.
+Seeds 1 and 2 were not repeated on the merge, nor gate-level simulation and
+coverage.
