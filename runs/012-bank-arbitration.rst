@@ -50,22 +50,28 @@ after an idle cycle, copy gaps of the first
 Each check was run on a copy of the RTL with one fault, kept outside the
 repository, with that testbench:
 
-============================================  ==================================================================
-fault in the copy                             banks run
-============================================  ==================================================================
-survivor 6, pointer moves in idle cycles      ``link 1, bank 1: copies 1 and 2 of a walk 4 cycles apart, expected 5``
-(bank 1)
-grant to context 11 when it does not wait,    ``0.960 copies per cycle from one busy bank, expected 1``
-with no read (bank 1)
-pointer set above the lowest request (all     ``copies of a walk 50 cycles apart, more than the hop and the longest
-banks)                                        bank wait``
-context 8 granted with a lower one (bank 1)   ``link 1: 175 copies missing (0 unicast, 44 walks)``
-record 19 also written at tail 17             wrong handle on copy 0 of a walk
-row bit 3 lost for context 5 (bank 1)         copies that the model does not expect
-handle bit 20 lost in intake entry 10         ``handle effda4 ... expected handle fffda4``
-pointer moves during a node operation (bank   passes
-3)
-============================================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault in the copy
+     - banks run
+   * - survivor 6, pointer moves in idle cycles (bank 1)
+     - ``link 1, bank 1: copies 1 and 2 of a walk 4 cycles apart, expected 5``
+   * - grant to context 11 when it does not wait, with no read (bank 1)
+     - ``0.960 copies per cycle from one busy bank, expected 1``
+   * - pointer set above the lowest request (all banks)
+     - ``copies of a walk 50 cycles apart, more than the hop and the longest bank wait``
+   * - context 8 granted with a lower one (bank 1)
+     - ``link 1: 175 copies missing (0 unicast, 44 walks)``
+   * - record 19 also written at tail 17
+     - wrong handle on copy 0 of a walk
+   * - row bit 3 lost for context 5 (bank 1)
+     - copies that the model does not expect
+   * - handle bit 20 lost in intake entry 10
+     - ``handle effda4 ... expected handle fffda4``
+   * - pointer moves during a node operation (bank 3)
+     - passes
 
 The last fault makes the walk that a node operation meets wait a whole round
 more. A port shows that only when the walk is the oldest in its partition,
