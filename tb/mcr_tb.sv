@@ -133,6 +133,7 @@ module mcr_tb;
   int receiver_occupied [8];
   int receiver_accepted [8];
   bit receiver_hold [8];
+  int receiver_allowance [8];
   bit receiver_frozen [8];
   int receiver_gap [8];
   int receiver_timer [8];
@@ -155,6 +156,8 @@ module mcr_tb;
   int turn_runs [8];
   int turn_first_cycle [8];
   int turn_first_source [8];
+  bit source_watch = 1'b0;
+  int source_log [8][$];
 
   // hclk side
   bit hclk_reset_acted = 1'b0;
@@ -169,6 +172,7 @@ module mcr_tb;
       receiver_occupied[g] = 0;
       receiver_accepted[g] = 0;
       receiver_hold[g] = 1'b0;
+      receiver_allowance[g] = 0;
       receiver_frozen[g] = 1'b0;
       receiver_gap[g] = 1;
       receiver_timer[g] = 0;
@@ -259,6 +263,9 @@ module mcr_tb;
           end
           if (turn_watch[g]) begin
             turn_copy(g, copy[36] ? MULTICAST : UNICAST);
+          end
+          if (source_watch) begin
+            source_log[g].push_back(copy[36] ? MULTICAST : UNICAST);
           end
         end else if (egr_valid[g] !== 1'b0) begin
           bench.fail($sformatf("egr_valid[%0d] unknown", g));
@@ -355,12 +362,17 @@ module mcr_tb;
     end
 
     // credits leave a receiver up to the cycle in which it enters reset,
-    // and reach the block credit_latency cycles later
+    // and reach the block credit_latency cycles later. A held receiver
+    // still returns the credits of its allowance
     for (int g = 0; g < 8; g++) begin
       credit_now[g] = 1'b0;
-      if (receiver_rst_n[g] && bench_running && receiver_release[g] > RECEIVER_FIRST_CREDIT && !receiver_hold[g] &&
-          receiver_owed[g] > 0 && receiver_timer[g] == 0 && receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
+      if (receiver_rst_n[g] && bench_running && receiver_release[g] > RECEIVER_FIRST_CREDIT &&
+          (!receiver_hold[g] || receiver_allowance[g] > 0) && receiver_owed[g] > 0 && receiver_timer[g] == 0 &&
+          receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
         credit_now[g] = 1'b1;
+        if (receiver_hold[g]) begin
+          receiver_allowance[g]--;
+        end
         receiver_owed[g]--;
         receiver_outstanding[g]++;
         receiver_timer[g] = receiver_gap[g] - 1;
@@ -1320,6 +1332,7 @@ module mcr_tb;
       bench.write_list(p, nodes, ports, -1, -1);
       bench.set_entry(p, 20, 700, p == 7 ? 0 : 2);
       bench.set_entry(p, 21, 700, 2);
+      bench.set_entry(p, SINGLE_COPY_GROUP, 700, 1);
     end
     bench.write_groups(1'b0);
     bench.table_idle();
@@ -1389,6 +1402,131 @@ module mcr_tb;
         run_jobs();
       end
       turn_phase(21, -1, -1);
+    end
+    turn_after_empty_source();
+    turn_after_idle();
+  endtask
+
+  localparam int SINGLE_COPY_GROUP = 22;
+
+  // each held link returns count credits, one a cycle
+  task automatic link_credits(int count);
+    for (int g = 0; g < 8; g++) begin
+      receiver_allowance[g] = count;
+    end
+    core_cycles(count + 60);
+    for (int g = 0; g < 8; g++) begin
+      if (receiver_allowance[g] != 0) begin
+        bench.fail($sformatf("link %0d: %0d credits of the allowance not returned", g, receiver_allowance[g]));
+        receiver_allowance[g] = 0;
+      end
+    end
+  endtask
+
+  function automatic string source_text(int link);
+    string text;
+    text = "";
+    foreach (source_log[link][i]) begin
+      text = {text, source_log[link][i] == UNICAST ? "u" : "m"};
+    end
+    return text;
+  endfunction
+
+  task automatic check_sources(string expected, string phase);
+    for (int g = 0; g < 8; g++) begin
+      if (source_text(g) != expected) begin
+        bench.fail($sformatf("link %0d, %s: copies %s, expected %s (u unicast, m multicast)", g, phase,
+                             source_text(g), expected));
+      end
+      source_log[g].delete();
+    end
+  endtask
+
+  // held links with no credit after a core reset, so that every turn is known
+  task automatic held_links_after_reset(int unicast_weight, int multicast_weight);
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b1;
+    end
+    core_reset(20);
+    core_cycles(50);
+    for (int g = 0; g < 8; g++) begin
+      bench.set_weight(g, unicast_weight, multicast_weight);
+    end
+    run_jobs();
+  endtask
+
+  task automatic release_links();
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b0;
+    end
+    wait_drain(4000);
+  endtask
+
+  // unicast turns of three and multicast turns of one. The multicast turn
+  // that finds its source empty while unicast copies wait and credits flow
+  // passes to a unicast turn, which has sent two of its three copies when
+  // the credits stop. Its third copy goes ahead of the multicast copy that
+  // arrives in the pause
+  task automatic turn_after_empty_source();
+    held_links_after_reset(2, 0);
+    send(bench.fresh_multicast(SINGLE_COPY_GROUP));
+    wait_sent(1000);
+    core_cycles(100);
+    for (int i = 0; i < 7; i++) begin
+      for (int g = 0; g < 8; g++) begin
+        send(bench.fresh_unicast(16 * g + i));
+      end
+    end
+    wait_sent(1000);
+    core_cycles(100);
+    source_watch = 1'b1;
+    link_credits(6);
+    send(bench.fresh_multicast(SINGLE_COPY_GROUP));
+    wait_sent(1000);
+    core_cycles(100);
+    link_credits(3);
+    source_watch = 1'b0;
+    check_sources("muuuuuumu", "turns around an empty multicast source");
+    release_links();
+  endtask
+
+  // unicast turns of four and multicast turns of one. A link idles with one
+  // credit, which the next unicast copy takes as the first of its turn.
+  // Four unicast copies and a multicast one then wait, and five credits
+  // carry the rest of that turn, the multicast turn and the next unicast
+  // copy. Link g idles 3g + 2 * pass cycles longer than link 0, so that no
+  // link idles for the same time in both passes
+  task automatic turn_after_idle();
+    int link;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      held_links_after_reset(3, 0);
+      for (int g = 0; g < 8; g++) begin
+        receiver_allowance[g] = 1;
+      end
+      core_cycles(60);
+      for (int slot = 0; slot < 26; slot++) begin
+        link = (slot - 2 * pass) / 3;
+        if (slot >= 2 * pass && (slot - 2 * pass) % 3 == 0 && link < 8) begin
+          send(bench.fresh_unicast(16 * link + 15));
+        end
+        core_cycles(1);
+      end
+      wait_sent(1000);
+      core_cycles(100);
+      for (int i = 0; i < 4; i++) begin
+        for (int g = 0; g < 8; g++) begin
+          send(bench.fresh_unicast(16 * g + i));
+        end
+      end
+      send(bench.fresh_multicast(SINGLE_COPY_GROUP));
+      wait_sent(1000);
+      core_cycles(100);
+      source_watch = 1'b1;
+      link_credits(5);
+      source_watch = 1'b0;
+      check_sources("uuumu", $sformatf("turns after an idle spell with a credit, pass %0d", pass));
+      release_links();
     end
   endtask
 
