@@ -1934,6 +1934,45 @@ module mcr_tb;
       send(bench.fresh_unicast($urandom % 128));
     end
     wait_drain(20000);
+    unicast_queue_full();
+  endtask
+
+  localparam int UNICAST_QUEUE_ENTRIES = 8;
+
+  // every link held with its unicast queue full. One more unicast
+  // descriptor for a link waits at the head of the intake and frees no
+  // entry until that link returns credits
+  task automatic unicast_queue_full();
+    int credits_before;
+    int waited;
+
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b1;
+    end
+    for (int g = 0; g < 8; g++) begin
+      for (int i = 0; i < receiver_outstanding[g] + UNICAST_QUEUE_ENTRIES; i++) begin
+        send(bench.fresh_unicast(16 * g + i % 16));
+      end
+    end
+    wait_sent(2000);
+    core_cycles(100);
+    for (int g = 0; g < 8; g++) begin
+      credits_before = ingress_credits_received;
+      send(bench.fresh_unicast(16 * g + 15));
+      send(bench.fresh_multicast(61));
+      core_cycles(60);
+      if (ingress_credits_received != credits_before) begin
+        bench.fail($sformatf("link %0d: %0d ing_credit pulses while a unicast descriptor waited for its full queue",
+                             g, ingress_credits_received - credits_before));
+      end
+      receiver_hold[g] = 1'b0;
+      waited = 0;
+      while (model.copies_outstanding(g) > 0 && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+    end
+    wait_drain(4000);
   endtask
 
   // link partners up to four cycles out of step with the block's reset,
