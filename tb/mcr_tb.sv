@@ -1718,22 +1718,65 @@ module mcr_tb;
     fence_counts();
   endtask
 
-  // fences with nothing pending in every partition, 21 and 42 walks after
-  // a core reset, so that a count of walks kept modulo 64 has each bit 0 at
-  // one fence and 1 at the other
+  // a fence in every partition while the 21st and the 42nd walk after a
+  // core reset is held behind its link, so that a count of walks kept
+  // modulo 64 has each bit 0 at one fence and 1 at the other. The 63-copy
+  // walk outlasts the link's credits and the top's copy buffer. Each fence
+  // stays busy until its link is released and then ends
+  localparam int HELD_WALK_GROUP = 31;
+  localparam int HELD_WALK_NODE = 644;
+
   task automatic fence_counts();
+    int ports[$];
+    int polls;
+
+    bench.shuffled_ports(ports);
+    bench.write_common_list('{HELD_WALK_NODE}, ports);
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, HELD_WALK_GROUP, HELD_WALK_NODE, 63);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
     core_reset(20);
     core_cycles(50);
     for (int round = 0; round < 2; round++) begin
-      for (int i = 0; i < 21; i++) begin
+      for (int i = 0; i < 20; i++) begin
         send(bench.fresh_multicast(30));
       end
       wait_drain(4000);
+      for (int g = 0; g < 8; g++) begin
+        receiver_hold[g] = 1'b1;
+      end
+      send(bench.fresh_multicast(HELD_WALK_GROUP));
+      core_cycles(100);
       for (int p = 0; p < 8; p++) begin
         bench.table_command(p, OP_FENCE, 1'b0);
-        bench.table_idle();
+        bench.register_read(TBL_STATUS);
+        run_jobs();
+        if (job_value !== 32'd1) begin
+          bench.fail($sformatf("TBL_STATUS %h: the fence of partition %0d ended while walk %0d was held", job_value, p,
+                               21 * (round + 1)));
+        end
+        receiver_hold[p] = 1'b0;
+
+        // the walk's copies leave in about 100 cycles, well within 40 polls
+        polls = 0;
+        do begin
+          bench.register_read(TBL_STATUS);
+          run_jobs();
+          polls++;
+        end while (job_value !== 32'd0 && polls < 40);
+        if (job_value !== 32'd0) begin
+          bench.fail($sformatf("the fence of partition %0d never ended after walk %0d left", p, 21 * (round + 1)));
+          for (int g = 0; g < 8; g++) begin
+            receiver_hold[g] = 1'b0;
+          end
+          return;
+        end
+        model.tables_settled();
       end
-      run_jobs();
+      wait_drain(4000);
     end
   endtask
 
