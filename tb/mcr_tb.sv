@@ -977,6 +977,7 @@ module mcr_tb;
     bank_groups(heads);
     bank_saturation();
     crowded_banks(heads);
+    node_read_in_busy_bank(heads);
     for (int r = 0; r < 4; r++) begin
       bank_order_after_idle(r);
     end
@@ -1026,6 +1027,7 @@ module mcr_tb;
       for (int r = 0; r < 4; r++) begin
         bench.set_entry(p, SHORT_GROUP + r, heads[round_bank(p, r)], SHORT_COPIES);
         bench.set_entry(p, SINGLE_GROUP + r, heads[round_bank(p, r)], 1);
+        bench.set_entry(p, FOUR_WALK_GROUP + r, heads[round_bank(p, r)], FOUR_WALK_COPIES);
       end
     end
     bench.write_groups(1'b0);
@@ -1091,6 +1093,57 @@ module mcr_tb;
       bench.fail($sformatf("copies of a walk %0d cycles apart, more than the hop, the longest bank wait and a node read",
                            hop_largest));
     end
+  endtask
+
+  // four 18-copy walks in one bank fill the 72-slot ring and keep the bank
+  // reading a node in every cycle, so the oldest walk's copies leave 4
+  // cycles apart. A node read in that bank, issued once the oldest walk's
+  // first copy has left, holds every walk back by exactly one cycle, so that
+  // its 18 copies span 69 cycles against 68 in the other partitions. Each
+  // partition gets the read once in each of its banks
+  localparam int FOUR_WALK_GROUP = 24;
+  localparam int FOUR_WALK_COPIES = 18;
+
+  task automatic node_read_in_busy_bank(int heads[4]);
+    int span;
+    int expected;
+    int waited;
+
+    for (int r = 0; r < 4; r++) begin
+      for (int q = 0; q < 8; q++) begin
+        bench.stage(heads[round_bank(q, r)], bench.staged_word);
+        run_jobs();
+        clear_rate();
+        rate_watch = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          send(bench.fresh_multicast(FOUR_WALK_GROUP + r));
+        end
+        waited = 0;
+        while (multicast_times[q].size() == 0 && waited < 200) begin
+          core_cycles(1);
+          waited++;
+        end
+        bench.table_command(q, OP_NODE_READ, 1'b0);
+        bench.table_idle();
+        wait_copies(2000);
+        run_jobs();
+        rate_watch = 1'b0;
+        for (int g = 0; g < 8; g++) begin
+          if (multicast_times[g].size() != 4 * FOUR_WALK_COPIES) begin
+            bench.fail($sformatf("link %0d: %0d copies of four walks, expected %0d", g, multicast_times[g].size(),
+                                 4 * FOUR_WALK_COPIES));
+            continue;
+          end
+          span = multicast_times[g][FOUR_WALK_COPIES - 1] - multicast_times[g][0];
+          expected = (FOUR_WALK_COPIES - 1) * HOP_CYCLES + (g == q ? 1 : 0);
+          if (span != expected) begin
+            bench.fail($sformatf("link %0d, bank %0d: the oldest of four walks spans %0d cycles, expected %0d%s", g,
+                                 round_bank(g, r), span, expected, g == q ? " with a node read" : ""));
+          end
+        end
+      end
+    end
+    clear_rate();
   endtask
 
   // 1-copy walks fill all 40 walk records behind held links, which then
