@@ -191,3 +191,12 @@ each run that decided something is linked in the first column.
      - 1 track (top)
      - 0 judged
      - 4,775 / 7,182
+   * - `017-mutant-tests <017-mutant-tests.rst>`_
+     - both
+     - testbench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
