@@ -46,8 +46,9 @@ on the faulty copy::
   link 4, turns after an idle spell with a credit, pass 0: copies uumuu, expected uuumu (u unicast, m multicast)
 
 Fence with a walk pending (top seed 2, mutant 5). A fence target bit stuck
-at 1 after its first cycle changes nothing when the fence ends at once, and
-makes a fence that must wait for a walk wait for four more. The fence run's
+at 1 after its first cycle changes nothing when the fence ends at once. A
+fence that must wait for a walk, issued when bit 2 of the count of walks
+looked up is 0, then waits for four walks more. The fence run's
 count test now holds a 63-copy walk behind the links at the 21st and the
 42nd walk after a reset, issues the fence of each partition in turn, checks
 that it stays busy while its walk is held and that it ends within 40 polls
@@ -87,11 +88,11 @@ No port of the block shows the following, and no test was written for them:
   same cycle in which the read reloads the register.
 - Fence delay reset value (partition seed 1, mutant 100). With bit 2
   inverted, the partition starts a fence by itself as it leaves reset, and
-  ``prog_done`` pulses 6 cycles later with nothing counted. The top takes
-  ``prog_done`` only while a table command is busy. In a faulty copy, a node
-  read issued in the first hclk cycle after each of eight core resets of 16
-  to 23 cycles reached the partition 2 to 4 cycles after the pulse, and
-  returned its own word, so the test was dropped.
+  ``prog_done`` pulses about 6 cycles later with nothing counted. The top
+  takes ``prog_done`` only while a table command is busy. In a faulty copy,
+  a node read issued in the first hclk cycle after each of eight core
+  resets of 16 to 23 cycles was started by the core 2 to 4 cycles after the
+  pulse and returned its own word, so that test was dropped.
 - AHB guard (top seed 1, mutant 103). After ``hresetn`` the synchronizer of
   the core's reset state starts at 1, so the request stays low for two hclk
   cycles without the guard, and the synchronized acknowledge holds back a
@@ -111,7 +112,7 @@ No port of the block shows the following, and no test was written for them:
   behind these gates take no reset and are written before they are read:
   walk records 19 and 5, ring slots 37 and 42, copy buffer entry 6 of link
   5, and the east data register of link 6, whose enable stuck at 1 loads it
-  in every cycle while it is read only with its valid bit.
+  in every cycle while the copy buffer takes it only with its valid bit.
 
 The specification defines ``prog_rdata`` only with the ``prog_done`` of a
 read. A partition owner may expect it to hold the last word read, as
@@ -130,14 +131,17 @@ their own, on commit baefc02.
 ==========  ========  ==============  ==============  ================================================
 level       draw      before          after           survivors after
 ==========  ========  ==============  ==============  ================================================
-partition   default   30 and 20       not run
-partition   seed 1    28 and 19       not run
+partition   default   30 and 20       30 and 20       none
+partition   seed 1    28 and 19       28 and 19       0 (clock gate reset term), 24 (node read
+                                                      decode), 100 (fence delay reset value)
 partition   seed 2    30 and 18       not run
 top         default   30 and 18       not run
 top         seed 1    29 and 17       30 and 18       103 (AHB guard), 104 (egress clock gate enable)
 top         seed 2    27 and 15       30 and 16       95, 98 and 99 (clock gate reset terms), 103
                                                       (first turn of link 7)
 ==========  ========  ==============  ==============  ================================================
+
+Every draw that was run meets both bars.
 
 The survivors that the new checks were written for, as ``mutants.csv``
 gives them after (hung counts as caught)::
@@ -177,5 +181,7 @@ time, so the totals carry that noise. The four checks add about 3.5 s.
 Not run
 -------
 
-Coverage, gate-level simulation and equivalence were not run. The faulty
-copies were simulated with Verilator outside sign-off, one test run each.
+The top's default draw was not rerun on the new testbench, for lack of
+time. Coverage, gate-level simulation and equivalence were not run. The
+faulty copies were simulated with Verilator outside sign-off, one test run
+each.
