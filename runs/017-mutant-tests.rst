@@ -134,7 +134,8 @@ level       draw      before          after           survivors after
 partition   default   30 and 20       30 and 20       none
 partition   seed 1    28 and 19       28 and 19       0 (clock gate reset term), 24 (node read
                                                       decode), 100 (fence delay reset value)
-partition   seed 2    30 and 18       not run
+partition   seed 2    30 and 18       30 and 18       96 (clock gate reset term), 102 (node read
+                                                      decode)
 top         default   30 and 18       not run
 top         seed 1    29 and 17       30 and 18       103 (AHB guard), 104 (egress clock gate enable)
 top         seed 2    27 and 15       30 and 16       95, 98 and 99 (clock gate reset terms), 103
