@@ -133,6 +133,7 @@ module mcr_tb;
   int receiver_occupied [8];
   int receiver_accepted [8];
   bit receiver_hold [8];
+  int receiver_allowance [8];
   bit receiver_frozen [8];
   int receiver_gap [8];
   int receiver_timer [8];
@@ -155,6 +156,8 @@ module mcr_tb;
   int turn_runs [8];
   int turn_first_cycle [8];
   int turn_first_source [8];
+  bit source_watch = 1'b0;
+  int source_log [8][$];
 
   // hclk side
   bit hclk_reset_acted = 1'b0;
@@ -169,6 +172,7 @@ module mcr_tb;
       receiver_occupied[g] = 0;
       receiver_accepted[g] = 0;
       receiver_hold[g] = 1'b0;
+      receiver_allowance[g] = 0;
       receiver_frozen[g] = 1'b0;
       receiver_gap[g] = 1;
       receiver_timer[g] = 0;
@@ -259,6 +263,9 @@ module mcr_tb;
           end
           if (turn_watch[g]) begin
             turn_copy(g, copy[36] ? MULTICAST : UNICAST);
+          end
+          if (source_watch) begin
+            source_log[g].push_back(copy[36] ? MULTICAST : UNICAST);
           end
         end else if (egr_valid[g] !== 1'b0) begin
           bench.fail($sformatf("egr_valid[%0d] unknown", g));
@@ -355,12 +362,17 @@ module mcr_tb;
     end
 
     // credits leave a receiver up to the cycle in which it enters reset,
-    // and reach the block credit_latency cycles later
+    // and reach the block credit_latency cycles later. A held receiver
+    // still returns the credits of its allowance
     for (int g = 0; g < 8; g++) begin
       credit_now[g] = 1'b0;
-      if (receiver_rst_n[g] && bench_running && receiver_release[g] > RECEIVER_FIRST_CREDIT && !receiver_hold[g] &&
-          receiver_owed[g] > 0 && receiver_timer[g] == 0 && receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
+      if (receiver_rst_n[g] && bench_running && receiver_release[g] > RECEIVER_FIRST_CREDIT &&
+          (!receiver_hold[g] || receiver_allowance[g] > 0) && receiver_owed[g] > 0 && receiver_timer[g] == 0 &&
+          receiver_outstanding[g] < MAX_EGRESS_CREDITS) begin
         credit_now[g] = 1'b1;
+        if (receiver_hold[g]) begin
+          receiver_allowance[g]--;
+        end
         receiver_owed[g]--;
         receiver_outstanding[g]++;
         receiver_timer[g] = receiver_gap[g] - 1;
@@ -907,6 +919,21 @@ module mcr_tb;
     $display("FIGURE hop_cycles %0d", hop_largest);
   endtask
 
+  localparam int LONG_GROUP = 518;
+  // written with a count of 0 beside group 516
+  localparam int SPACER_GROUP = 519;
+  localparam int SHORT_GROUP = 16;
+  localparam int SINGLE_GROUP = 20;
+  localparam int LONG_COPIES = 12;
+  localparam int SHORT_COPIES = 3;
+  localparam int HOP_CYCLES = 4;
+  localparam int LONGEST_BANK_WAIT = 17;
+
+  // bank of partition p in round r
+  function automatic int round_bank(int partition, int round);
+    return (partition + round) % 4;
+  endfunction
+
   // lookups that alternate group macros, walks that alternate the halves of one bank
   task automatic test_banks();
     int groups[6];
@@ -930,6 +957,7 @@ module mcr_tb;
     end
     for (int p = 0; p < 8; p++) begin
       bench.set_entry(p, 7, lists[2][0], 3);
+      bench.set_entry(p, LONG_GROUP, 1020 + round_bank(p, 0), LONG_COPIES);
     end
     bench.write_groups(1'b0);
     bench.table_idle();
@@ -949,6 +977,7 @@ module mcr_tb;
     bank_groups(heads);
     bank_saturation();
     crowded_banks(heads);
+    node_read_in_busy_bank(heads);
     for (int r = 0; r < 4; r++) begin
       bank_order_after_idle(r);
     end
@@ -982,20 +1011,6 @@ module mcr_tb;
     wait_drain(4000);
   endtask
 
-  localparam int LONG_GROUP = 12;
-  localparam int SPACER_GROUP = 13;
-  localparam int SHORT_GROUP = 16;
-  localparam int SINGLE_GROUP = 20;
-  localparam int LONG_COPIES = 12;
-  localparam int SHORT_COPIES = 4;
-  localparam int HOP_CYCLES = 4;
-  localparam int LONGEST_BANK_WAIT = 17;
-
-  // bank of partition p in round r
-  function automatic int round_bank(int partition, int round);
-    return (partition + round) % 4;
-  endfunction
-
   // in each bank a node that points to itself, in the last row of the upper
   // macro, so that every context reads each row bit at 1. SHORT_GROUP + r and
   // SINGLE_GROUP + r walk in bank (p + r) % 4 of partition p, so that four
@@ -1009,11 +1024,10 @@ module mcr_tb;
       bench.write_common_list('{heads[b]}, ports);
     end
     for (int p = 0; p < 8; p++) begin
-      bench.set_entry(p, LONG_GROUP, heads[round_bank(p, 0)], LONG_COPIES);
-      bench.set_entry(p, SPACER_GROUP, 0, 0);
       for (int r = 0; r < 4; r++) begin
         bench.set_entry(p, SHORT_GROUP + r, heads[round_bank(p, r)], SHORT_COPIES);
         bench.set_entry(p, SINGLE_GROUP + r, heads[round_bank(p, r)], 1);
+        bench.set_entry(p, FOUR_WALK_GROUP + r, heads[round_bank(p, r)], FOUR_WALK_COPIES);
       end
     end
     bench.write_groups(1'b0);
@@ -1021,9 +1035,9 @@ module mcr_tb;
     run_jobs();
   endtask
 
-  // six 12-copy walks fill the 72-slot ring, more than the 4 that keep a
-  // bank busy through the hop, so the bank reads and the link carries one
-  // copy in every cycle
+  // six 12-copy walks fill the 72-slot ring, so that dispatch waits for
+  // ring space, and are more than the 4 that keep a bank busy through the
+  // hop. The bank reads and the link carries one copy in every cycle
   task automatic bank_saturation();
     real rate;
 
@@ -1031,7 +1045,11 @@ module mcr_tb;
     hop_largest = 0;
     rate_watch = 1'b1;
     hop_watch = 1'b1;
-    for (int i = 0; i < 16; i++) begin
+
+    // with fewer walks the measured middle of the stream still drains copies
+    // read while the ring filled, and a bank that idles one cycle in seven
+    // goes unseen
+    for (int i = 0; i < 24; i++) begin
       send(bench.fresh_multicast(LONG_GROUP));
     end
     wait_drain(4000);
@@ -1050,18 +1068,20 @@ module mcr_tb;
     end
   endtask
 
-  // eighteen 4-copy walks fill the ring and every context of one bank, while
-  // each partition gets one node read in that bank. Reads of one partition
-  // lie far more than a wait apart, so a wait grows by one cycle at most
+  // eighteen 3-copy walks hold every context of the bank with ring slots to
+  // spare. In the first round each partition also gets one node read in that
+  // bank, which lengthens a wait by one cycle at most
   task automatic crowded_banks(int heads[4]);
     hop_largest = 0;
     for (int r = 0; r < 4; r++) begin
-      for (int p = 0; p < 8; p++) begin
-        bench.stage(heads[round_bank(p, r)], bench.staged_word);
-        bench.table_command(p, OP_NODE_READ, 1'b0);
+      if (r == 0) begin
+        for (int p = 0; p < 8; p++) begin
+          bench.stage(heads[round_bank(p, r)], bench.staged_word);
+          bench.table_command(p, OP_NODE_READ, 1'b0);
+        end
       end
       hop_watch = 1'b1;
-      for (int i = 0; i < 45; i++) begin
+      for (int i = 0; i < 36; i++) begin
         send(bench.fresh_multicast(SHORT_GROUP + r));
       end
       wait_copies(4000);
@@ -1075,9 +1095,62 @@ module mcr_tb;
     end
   endtask
 
+  // four 18-copy walks in one bank fill the 72-slot ring and keep the bank
+  // reading a node in every cycle, so the oldest walk's copies leave 4
+  // cycles apart. A node read in that bank, issued once the oldest walk's
+  // first copy has left, holds every walk back by exactly one cycle, so that
+  // its 18 copies span 69 cycles against 68 in the other partitions. Each
+  // partition gets the read once in each of its banks
+  localparam int FOUR_WALK_GROUP = 24;
+  localparam int FOUR_WALK_COPIES = 18;
+
+  task automatic node_read_in_busy_bank(int heads[4]);
+    int span;
+    int expected;
+    int waited;
+
+    for (int r = 0; r < 4; r++) begin
+      for (int q = 0; q < 8; q++) begin
+        bench.stage(heads[round_bank(q, r)], bench.staged_word);
+        run_jobs();
+        clear_rate();
+        rate_watch = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          send(bench.fresh_multicast(FOUR_WALK_GROUP + r));
+        end
+        waited = 0;
+        while (multicast_times[q].size() == 0 && waited < 200) begin
+          core_cycles(1);
+          waited++;
+        end
+        bench.table_command(q, OP_NODE_READ, 1'b0);
+        bench.table_idle();
+        wait_copies(2000);
+        run_jobs();
+        rate_watch = 1'b0;
+        for (int g = 0; g < 8; g++) begin
+          if (multicast_times[g].size() != 4 * FOUR_WALK_COPIES) begin
+            bench.fail($sformatf("link %0d: %0d copies of four walks, expected %0d", g, multicast_times[g].size(),
+                                 4 * FOUR_WALK_COPIES));
+            continue;
+          end
+          span = multicast_times[g][FOUR_WALK_COPIES - 1] - multicast_times[g][0];
+          expected = (FOUR_WALK_COPIES - 1) * HOP_CYCLES + (g == q ? 1 : 0);
+          if (span != expected) begin
+            bench.fail($sformatf("link %0d, bank %0d: the oldest of four walks spans %0d cycles, expected %0d%s", g,
+                                 round_bank(g, r), span, expected, g == q ? " with a node read" : ""));
+          end
+        end
+      end
+    end
+    clear_rate();
+  endtask
+
   // 1-copy walks fill all 40 walk records behind held links, which then
   // free a record every 4 cycles, so that the record FIFO wraps while full
-  // and a record written out of turn overwrites one whose copy waits. Every
+  // and a record written out of turn overwrites one whose copy waits. Of the
+  // 120 walks about 40 leave on credits that the links already hold, 40
+  // fill the records and 40 pass every record while all are taken. Every
   // other run of 16 handles is inverted, since counted handles never set
   // their high bits
   task automatic full_walk_records();
@@ -1104,7 +1177,7 @@ module mcr_tb;
     end
   endtask
 
-  // a 4-copy walk alone in its bank holds context 0. A 1-copy walk sent 8
+  // a 3-copy walk alone in its bank holds context 0. A 1-copy walk sent 8
   // cycles later takes context 1 and asks for the bank in the cycle of the
   // first walk's third read, after the bank has idled. Context 1 lies above
   // the last one granted, so the first walk waits a cycle. Both descriptors
@@ -1312,6 +1385,7 @@ module mcr_tb;
       bench.write_list(p, nodes, ports, -1, -1);
       bench.set_entry(p, 20, 700, p == 7 ? 0 : 2);
       bench.set_entry(p, 21, 700, 2);
+      bench.set_entry(p, SINGLE_COPY_GROUP, 700, 1);
     end
     bench.write_groups(1'b0);
     bench.table_idle();
@@ -1381,6 +1455,131 @@ module mcr_tb;
         run_jobs();
       end
       turn_phase(21, -1, -1);
+    end
+    turn_after_empty_source();
+    turn_after_idle();
+  endtask
+
+  localparam int SINGLE_COPY_GROUP = 22;
+
+  // each held link returns count credits, one a cycle
+  task automatic link_credits(int count);
+    for (int g = 0; g < 8; g++) begin
+      receiver_allowance[g] = count;
+    end
+    core_cycles(count + 60);
+    for (int g = 0; g < 8; g++) begin
+      if (receiver_allowance[g] != 0) begin
+        bench.fail($sformatf("link %0d: %0d credits of the allowance not returned", g, receiver_allowance[g]));
+        receiver_allowance[g] = 0;
+      end
+    end
+  endtask
+
+  function automatic string source_text(int link);
+    string text;
+    text = "";
+    foreach (source_log[link][i]) begin
+      text = {text, source_log[link][i] == UNICAST ? "u" : "m"};
+    end
+    return text;
+  endfunction
+
+  task automatic check_sources(string expected, string phase);
+    for (int g = 0; g < 8; g++) begin
+      if (source_text(g) != expected) begin
+        bench.fail($sformatf("link %0d, %s: copies %s, expected %s (u unicast, m multicast)", g, phase,
+                             source_text(g), expected));
+      end
+      source_log[g].delete();
+    end
+  endtask
+
+  // held links with no credit after a core reset, so that every turn is known
+  task automatic held_links_after_reset(int unicast_weight, int multicast_weight);
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b1;
+    end
+    core_reset(20);
+    core_cycles(50);
+    for (int g = 0; g < 8; g++) begin
+      bench.set_weight(g, unicast_weight, multicast_weight);
+    end
+    run_jobs();
+  endtask
+
+  task automatic release_links();
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b0;
+    end
+    wait_drain(4000);
+  endtask
+
+  // unicast turns of three and multicast turns of one. The multicast turn
+  // that finds its source empty while unicast copies wait and credits flow
+  // passes to a unicast turn, which has sent two of its three copies when
+  // the credits stop. Its third copy goes ahead of the multicast copy that
+  // arrives in the pause
+  task automatic turn_after_empty_source();
+    held_links_after_reset(2, 0);
+    send(bench.fresh_multicast(SINGLE_COPY_GROUP));
+    wait_sent(1000);
+    core_cycles(100);
+    for (int i = 0; i < 7; i++) begin
+      for (int g = 0; g < 8; g++) begin
+        send(bench.fresh_unicast(16 * g + i));
+      end
+    end
+    wait_sent(1000);
+    core_cycles(100);
+    source_watch = 1'b1;
+    link_credits(6);
+    send(bench.fresh_multicast(SINGLE_COPY_GROUP));
+    wait_sent(1000);
+    core_cycles(100);
+    link_credits(3);
+    source_watch = 1'b0;
+    check_sources("muuuuuumu", "turns around an empty multicast source");
+    release_links();
+  endtask
+
+  // unicast turns of four and multicast turns of one. A link idles with one
+  // credit, which the next unicast copy takes as the first of its turn.
+  // Four unicast copies and a multicast one then wait, and five credits
+  // carry the rest of that turn, the multicast turn and the next unicast
+  // copy. Link g idles 3g + 2 * pass cycles longer than link 0, so that no
+  // link idles for the same time in both passes
+  task automatic turn_after_idle();
+    int link;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      held_links_after_reset(3, 0);
+      for (int g = 0; g < 8; g++) begin
+        receiver_allowance[g] = 1;
+      end
+      core_cycles(60);
+      for (int slot = 0; slot < 26; slot++) begin
+        link = (slot - 2 * pass) / 3;
+        if (slot >= 2 * pass && (slot - 2 * pass) % 3 == 0 && link < 8) begin
+          send(bench.fresh_unicast(16 * link + 15));
+        end
+        core_cycles(1);
+      end
+      wait_sent(1000);
+      core_cycles(100);
+      for (int i = 0; i < 4; i++) begin
+        for (int g = 0; g < 8; g++) begin
+          send(bench.fresh_unicast(16 * g + i));
+        end
+      end
+      send(bench.fresh_multicast(SINGLE_COPY_GROUP));
+      wait_sent(1000);
+      core_cycles(100);
+      source_watch = 1'b1;
+      link_credits(5);
+      source_watch = 1'b0;
+      check_sources("uuumu", $sformatf("turns after an idle spell with a credit, pass %0d", pass));
+      release_links();
     end
   endtask
 
@@ -1572,22 +1771,65 @@ module mcr_tb;
     fence_counts();
   endtask
 
-  // fences with nothing pending in every partition, 21 and 42 walks after
-  // a core reset, so that a count of walks kept modulo 64 has each bit 0 at
-  // one fence and 1 at the other
+  // a fence in every partition while the 21st and the 42nd walk after a
+  // core reset is held behind its link, so that a count of walks kept
+  // modulo 64 has each bit 0 at one fence and 1 at the other. The 63-copy
+  // walk outlasts the link's credits and the top's copy buffer. Each fence
+  // stays busy until its link is released and then ends
+  localparam int HELD_WALK_GROUP = 31;
+  localparam int HELD_WALK_NODE = 644;
+
   task automatic fence_counts();
+    int ports[$];
+    int polls;
+
+    bench.shuffled_ports(ports);
+    bench.write_common_list('{HELD_WALK_NODE}, ports);
+    for (int p = 0; p < 8; p++) begin
+      bench.set_entry(p, HELD_WALK_GROUP, HELD_WALK_NODE, 63);
+    end
+    bench.write_groups(1'b0);
+    bench.table_idle();
+    run_jobs();
     core_reset(20);
     core_cycles(50);
     for (int round = 0; round < 2; round++) begin
-      for (int i = 0; i < 21; i++) begin
+      for (int i = 0; i < 20; i++) begin
         send(bench.fresh_multicast(30));
       end
       wait_drain(4000);
+      for (int g = 0; g < 8; g++) begin
+        receiver_hold[g] = 1'b1;
+      end
+      send(bench.fresh_multicast(HELD_WALK_GROUP));
+      core_cycles(100);
       for (int p = 0; p < 8; p++) begin
         bench.table_command(p, OP_FENCE, 1'b0);
-        bench.table_idle();
+        bench.register_read(TBL_STATUS);
+        run_jobs();
+        if (job_value !== 32'd1) begin
+          bench.fail($sformatf("TBL_STATUS %h: the fence of partition %0d ended while walk %0d was held", job_value, p,
+                               21 * (round + 1)));
+        end
+        receiver_hold[p] = 1'b0;
+
+        // the walk's copies leave in about 100 cycles, well within 40 polls
+        polls = 0;
+        do begin
+          bench.register_read(TBL_STATUS);
+          run_jobs();
+          polls++;
+        end while (job_value !== 32'd0 && polls < 40);
+        if (job_value !== 32'd0) begin
+          bench.fail($sformatf("the fence of partition %0d never ended after walk %0d left", p, 21 * (round + 1)));
+          for (int g = 0; g < 8; g++) begin
+            receiver_hold[g] = 1'b0;
+          end
+          return;
+        end
+        model.tables_settled();
       end
-      run_jobs();
+      wait_drain(4000);
     end
   endtask
 
@@ -1788,6 +2030,45 @@ module mcr_tb;
       send(bench.fresh_unicast($urandom % 128));
     end
     wait_drain(20000);
+    unicast_queue_full();
+  endtask
+
+  localparam int UNICAST_QUEUE_ENTRIES = 8;
+
+  // every link held with its unicast queue full. One more unicast
+  // descriptor for a link waits at the head of the intake and frees no
+  // entry until that link returns credits
+  task automatic unicast_queue_full();
+    int credits_before;
+    int waited;
+
+    for (int g = 0; g < 8; g++) begin
+      receiver_hold[g] = 1'b1;
+    end
+    for (int g = 0; g < 8; g++) begin
+      for (int i = 0; i < receiver_outstanding[g] + UNICAST_QUEUE_ENTRIES; i++) begin
+        send(bench.fresh_unicast(16 * g + i % 16));
+      end
+    end
+    wait_sent(2000);
+    core_cycles(100);
+    for (int g = 0; g < 8; g++) begin
+      credits_before = ingress_credits_received;
+      send(bench.fresh_unicast(16 * g + 15));
+      send(bench.fresh_multicast(61));
+      core_cycles(60);
+      if (ingress_credits_received != credits_before) begin
+        bench.fail($sformatf("link %0d: %0d ing_credit pulses while a unicast descriptor waited for its full queue",
+                             g, ingress_credits_received - credits_before));
+      end
+      receiver_hold[g] = 1'b0;
+      waited = 0;
+      while (model.copies_outstanding(g) > 0 && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+    end
+    wait_drain(4000);
   endtask
 
   // link partners up to four cycles out of step with the block's reset,
