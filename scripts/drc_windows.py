@@ -39,7 +39,7 @@ def window_of(path, columns, rows, width, height):
     raise SystemExit(f"{path}: no shapes on the cell layers, window unknown")
 
 
-# cells that are not filler, decap or tap, counted in the window of their origin
+# standard cells that are not filler, decap or tap, counted in the window of their origin
 def logic_cells(path, columns, rows, width, height):
     with open(path) as handle:
         text = handle.read()
@@ -52,7 +52,7 @@ def logic_cells(path, columns, rows, width, height):
     placed = re.finditer(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text[start:end])
     for match in placed:
         master = match.group(1)
-        if master.startswith("fakeram") or re.search("FILLER|DECAP|TAPCELL", master):
+        if "_ASAP7_75t_" not in master or re.search("FILLER|DECAP|TAPCELL", master):
             continue
         x, y = int(match.group(2)) / scale, int(match.group(3)) / scale
         counts[(min(int(x / (width / columns)), columns - 1), min(int(y / (height / rows)), rows - 1))] += 1
