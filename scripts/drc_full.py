@@ -2,9 +2,9 @@
 """Whole-die DRC of one GDS with the flow's ASAP7 KLayout deck.
 
 Sign-off's drc check runs the same deck on a sample of 10 um windows, and
-its draws favour windows with logic cells. This check runs the deck once
-over the whole die, in flat mode with tiles so that it can use several
-threads, leaves out the latch-up rule, and fails on every marker outside
+its draws favour windows with logic cells. This check runs the deck's metal
+and via rules (RULES=metal, the default) or all its rules but the latch-up
+rule (RULES=all) once over the whole die, and fails on every marker outside
 the rule classes that sign-off counts as stock (markers that stock ASAP7
 blocks also have).
 
@@ -25,6 +25,9 @@ STOCK_RULES = {
 }
 
 TILE_UM = 20
+
+# rules of the devices and local interconnect inside the cells
+DEVICE_RULES = ("WELL", "FIN", "GATE", "ACTIVE", "SRAM", "GCUT", "NSELECT", "PSELECT", "VT", "SDT", "LISD", "LIG")
 
 
 def deck_for(threads):
@@ -49,6 +52,14 @@ def deck_for(threads):
     text, count = re.subn(r'^.*\.output\("ACTIVE\.LUP\.1".*$', "", text, flags=re.MULTILINE)
     if count != 2:
         raise SystemExit(f"{source}: {count} lines of ACTIVE.LUP.1, expected 2")
+
+    # the device rules ran on one core for hours over the whole die; the
+    # metal and via rules are what routing can break between the cells
+    if os.environ.get("RULES", "metal") == "metal":
+        device = r'^[^\n]*\.output\("(?:%s)\.[^\n]*$' % "|".join(DEVICE_RULES)
+        text, count = re.subn(device, "", text, flags=re.MULTILINE)
+        if count < 50:
+            raise SystemExit(f"{source}: only {count} device rules found")
     return text
 
 
