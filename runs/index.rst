@@ -200,3 +200,21 @@ each run that decided something is linked in the first column.
      -
      -
      -
+   * - `018-drc-coverage <018-drc-coverage.rst>`_
+     - both
+     - further DRC draws, whole-die partition DRC
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+   * - `019-record <019-record.rst>`_
+     - both
+     - sign-off with recorded figures, clean checkout
+     - +61.5 / +52.3
+     - 0
+     - +12.4 / +8.9 (FF)
+     - 1 track (top)
+     - 0 judged
+     - 4,775 / 7,182

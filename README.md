@@ -23,11 +23,12 @@ egress logic at the east end.
 Targets and results
 -------------------
 
-Every figure comes from run 016, the release run: `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit 38d847f with an
-empty `build/` ([runs/016-release.rst](runs/016-release.rst)). Bench figures
-come from the runs of the testbench named in the row, which that sign-off
-ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
+Every figure comes from run 019: `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit ba9f81f with an empty `build/`
+([runs/019-record.rst](runs/019-record.rst)). Its layout is byte for byte
+that of release 1.0 (run 016), and its testbench has the checks of run 017.
+Bench figures come from the runs of the testbench named in the row, which
+that sign-off ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 
 | target | limit | partition (`mcr_part`) | top (`mcr_top`) |
 |---|---|---|---|
@@ -47,8 +48,8 @@ ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 | block | about 191,000 cells, 96 macros | | 191,063 logic cells as sign-off counts them (8 x 20,965 + 23,343), 96 macros |
 | outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, 52.0% at the floorplan | 626 x 312.12 um, channels 9.936 um |
 | mutants caught (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 18 of 20 |
-| DRC markers judged | none | 0 (37 of 182 windows; 100 over seven draws, run 014) | 0 (404 of 2,016 windows; 565 over two draws, run 014) |
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars |
+| DRC markers judged | none | 0 (37 of 182 windows; 115 over nineteen draws, runs 014 and 018) | 0 (404 of 2,016 windows; 694 over three draws, runs 014 and 018) |
+| sign-off verdict | SIGNOFF PASS | PASS (release bars in run 016) | PASS (release bars in run 016) |
 
 All timing is with extracted parasitics and propagated clocks on the routed
 databases. The macro has a typical-only view, so its timing and power, and
@@ -61,8 +62,9 @@ Release 1.0 is commit 38d847f, signed off by run 016. Both levels gave
 SIGNOFF PASS with the release bars (nothing open: `mcr_part` 29 checks, `mcr_top` 30 checks), flat
 timing is met in both modes at SS and FF, every own check passed, and the
 hand-off views were written and checked. The run took 123 minutes. Later
-commits change only this README, `runs/` and `scripts/drc_windows.py`, a
-script that reads the DRC windows for run 014 and that no build step uses.
+commits add testbench checks (run 017), the whole-die DRC check of the
+partition and the DRC window count (run 018), and change no RTL,
+constraint or layout script. Run 019 rebuilt the same layout from them.
 
 The hand-off is built by `make signoff`, or by `make handoff` once both
 levels are laid out (`make mcr_part-final mcr_part-views mcr_top-final`).
@@ -76,9 +78,17 @@ are described in the integration notes ([doc/integration.rst](doc/integration.rs
 Closed:
 
 - Both levels are signed off by one uninterrupted `make signoff` from a clean
-  checkout (run 016): SIGNOFF PASS at `mcr_part` and `mcr_top` with the
-  release bars, flat timing met in both modes at SS and FF, every own check
-  passing, and the hand-off written and checked.
+  checkout: SIGNOFF PASS at `mcr_part` and `mcr_top` with the release bars
+  (run 016, commit 38d847f) and again with `--record` (run 019, commit
+  ba9f81f), flat timing met in both modes at SS and FF, every own check
+  passing, and the hand-off written and checked. `runs/signoff.csv` holds
+  run 019's figures.
+- Mutant survivors of the seed draws have tests where a port can show the
+  fault (run 017): arbiter turns around an empty source and while a link
+  idles, a full unicast queue holding the intake, fences with a walk
+  pending, and a node read in a busy bank. Six survivors of run 012 are now
+  caught, each check was seen to fail on a faulty copy of the RTL, and every
+  draw that was rerun meets both bars.
 - `make signoff` (`scripts/make_signoff.sh`) runs every step whose inputs
   were made, so that one run shows every failure, and ends with one line a
   level. Flat timing has a verdict of its own, seen to fail on a hold miss
@@ -120,27 +130,31 @@ Open, with the reason each stays:
   margin ends at 9 to 13 ps (run 013). A wider margin at the top stopped
   the repair at its buffer limit; a hold repair after detailed routing on
   extracted parasitics is the fix and was not written.
-- DRC: sign-off checks a sample of windows. Seven draws covered 100 of the
-  partition's 182 windows and two draws 565 of the top's 2,016 (run 014).
-  The partition's 90% was not reached, because later draws mostly repeat
-  windows already checked, and the top's second further draw was stopped to
-  give the release run its cores. No judged marker was found in any draw.
-- Mutants that no test catches (run 012). In the default draw these are
-  only the reset terms of clock gates whose registers take no reset, which
-  change nothing that a port shows. Two further draws at each level on the
-  release's testbench meet both bars (partition 28 and 30 of 30, top 29
-  and 27 of 30) and leave survivors that no test was written for: the
-  partition's node read decode and fence delay reset value, and at the top
-  the egress arbiter's turn and grant terms, the unicast free count's reset
-  value, a fence target bit, the dispatcher's unicast pop, the AHB guard
-  and a bank arbiter's hold term. A fault that delays the walk a node
-  operation meets by one round also passes the banks run, since the bench
-  cannot place a node operation in a chosen core cycle.
-- The twelve bench runs took 40 s at the partition's sign-off and 51 s at
-  the top's in the release run, above the 40 s that sign-off advises for
-  gatesim and mutants, because the banks run grew to about 14,000 cycles
-  (run 012). The checks passed; a shorter banks run was drafted after the
-  release and is not in it.
+- DRC: sign-off checks a sample of windows. Nineteen draws covered 115 of
+  the partition's 182 windows (63.2%) and three draws 694 of the top's
+  2,016 (34.4%), with no judged marker (runs 014 and 018). The draws favour
+  windows with logic cells: 112 of the partition's 119 such windows were
+  drawn, and 3 of the 63 without, so draws cannot reach the 90% that was
+  aimed at. A whole-die DRC of the partition (`make check-drc-full-part`)
+  fails on a bad input, but over the whole die the deck runs on one core:
+  all its rules ran over an hour without ending, and the run of its metal
+  and via rules had not ended when these results were written.
+- Mutants that no test catches (runs 012 and 017). In the default draws
+  these are only terms of clock gates whose registers take no reset and are
+  written before they are read. The seed draws also leave the partition's
+  node read decode and fence delay reset value, the AHB guard, and link 7's
+  first turn after a core reset: no port shows the first three, and the
+  last shows only when copies of both sources reach the arbiter in one
+  cycle, whose latencies the specification leaves free. The top's seed
+  draws on the new testbench catch 30 of 30 and 30 of 30 (18 and 16 of 20
+  in control logic). A fault that delays the walk a node operation meets by
+  one round also passes the banks run, since the bench cannot place a node
+  operation in a chosen core cycle.
+- The twelve bench runs took 58 s at the partition's sign-off and 58 s
+  at the top's in run 019, above the 40 s that sign-off advises for gatesim
+  and mutants. The banks run grew to about 19,000 core cycles with the
+  checks of runs 012 and 017, and the checks of run 017 add about 3.5 s in
+  all. Shorter banks runs missed faults and were not kept (run 012).
 - The top's global route ends one track over the router's adjusted
   capacity on one M4 gcell edge where the spine meets the east column, with
   physical tracks free and the detailed route clean. Its nets are the
@@ -150,12 +164,6 @@ Open, with the reason each stays:
   hand-off has no maximum or minimum RC view. The timing views lose the
   credit of a port's shared clock path and the partitions' own derate
   (run 015).
-- The sign-off command refuses `--release` and `--record` in one run, so
-  the release run compared its figures with the record of run 010, on the
-  same layout, and its record check passed at both levels. A
-  record run of its own was started for the partition and stopped to give
-  the release run its cores, so `runs/signoff.csv` holds run 010's figures,
-  which equal run 016's to the reported digits.
 - The walk record FIFO has 40 entries under a 6-bit read pointer. Pointer
   values of 40 and above never occur, and synthesis and the equivalence
   reference treat a read there as undefined.
@@ -195,10 +203,12 @@ inputs passed, its log goes to `build/signoff_logs/`, and the run ends with
 one line a level and fails when any step failed. `SIGNOFF_THREADS=N` sets
 sign-off's cores and `SIGNOFF_FLAGS` passes options such as `--release` or
 `--record` (the sign-off command takes them only in separate runs). It
-takes about two and a half hours, most of it in the top's DRC. `make
+takes about two hours, most of it in the top's DRC. `make
 checks-selftest` shows each own check failing on its bad input under
-`tests/cases/`. The cycle model of a partition's copy rate is
-`scripts/walk_rate.py`.
+`tests/cases/`. `make check-drc-full-part`, which `make signoff` does not
+run, checks the whole routed partition with the flow's DRC deck: its metal
+and via rules by default, or every rule but latch-up with `RULES=all` (run
+018). The cycle model of a partition's copy rate is `scripts/walk_rate.py`.
 
 Needed tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout, and the synthesis,
