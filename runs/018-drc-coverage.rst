@@ -69,8 +69,11 @@ left hold taps and fill, or no cells.
 
 A run of the metal and via rules over the release's partition GDS (``make
 check-drc-full-part`` with four threads, started at the end of the session)
-had not ended when the session's results were written, so the whole die
-has no DRC result yet, and the 90% aimed at stays open.
+had not ended when the session's results were written. After an hour it
+had passed the V0 and M1 rules and had been in one V1 enclosure step for 10
+minutes, at 260 of its 911 steps; on the window clip the same step takes 2
+s. The whole die therefore has no DRC result yet, and the 90% aimed at
+stays open.
 
 Top draws
 ---------
