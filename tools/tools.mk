@@ -17,6 +17,9 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 # settings of the router's own for the top's global route, sourced by its route setup
 PNR_ROUTE_SETTINGS ?= $(TOOLS_DIR)/route_settings.tcl
 
+# timing repair on the extracted wires after detailed routing, the levels' POST_DETAIL_ROUTE_TCL
+PNR_ROUTED_REPAIR ?= $(TOOLS_DIR)/routed_repair.tcl
+
 # the tree builder's own bound on clock skew, in ps; without it the builder trades skew for slack
 PNR_CTS_ARGS ?= -max_skew 30
 
