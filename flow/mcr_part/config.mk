@@ -75,6 +75,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(part_dir)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(part_dir)/global_route_report.tcl
 export PART_LAYER_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_END_ITERATION = 64
+# hold and setup repair on the extracted wires once detailed routing is done
+export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR)
+export ROUTED_REPAIR_SDC = $(PART_SDC)
+export ROUTED_REPAIR_HOLD_MARGIN ?= 20
+export ROUTED_REPAIR_SETUP_MARGIN ?= 10
 
 # the macro ships no layout of its own, so the GDS merge takes it empty
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -48,7 +48,7 @@ $(PART_BUILD)/synth.v: $(PART_RTL) $(PART_RTL_LIST) $(PART_SDC) $(TOOLS_DIR)/syn
 # a new netlist from remaking it.
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(PART_BUILD) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
   -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 PART_STAGE = PLATFORM_DIR=$(PART_KIT) STAGE_VT="$(PART_VT)" STAGE_MACROS="$(PART_MACROS)"
@@ -139,7 +139,7 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_BUILD)/cts.def $(addprefix $(PART_DIR)/,glob
 
 # detailed routing and filler cells
 mcr_part-route: $(PART_BUILD)/route.def
-$(PART_BUILD)/route.def: $(PART_RESULTS)/5_1_grt.odb
+$(PART_BUILD)/route.def: $(PART_RESULTS)/5_1_grt.odb $(PNR_ROUTED_REPAIR)
 	rm -f $(PART_RESULTS)/5_[23]_* $(PART_RESULTS)/5_route.* $(PART_RESULTS)/6_*
 	$(PART_TIMED) route $(PART_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(PART_STAGE) STAGE_DB=$(PART_RESULTS)/5_route.odb STAGE_VIEW=$(PART_BUILD)/route \

@@ -57,6 +57,11 @@ export SKIP_PIN_SWAP = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_final.tcl
+# hold and setup repair on the extracted wires once detailed routing is done
+export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR)
+export ROUTED_REPAIR_SDC = $(TOP_SDC)
+export ROUTED_REPAIR_HOLD_MARGIN ?= 20
+export ROUTED_REPAIR_SETUP_MARGIN ?= 15
 
 # final: the partitions' own layout is merged into the stream, and the kit's memories have none
 export TOP_PART_GDS ?= $(TOP_PROJECT)/build/mcr_top/partition/final.gds

@@ -49,7 +49,7 @@ TOP_PNR = $(PNR_RUN)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=base \
   PLATFORM_DIR=$(TOP_KIT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
-  PNR_ROUTE_SETTINGS=$(PNR_ROUTE_SETTINGS) TOP_PROJECT=$(TOP_PROJECT) TOP_VIEWS=$(TOP_VIEWS) TOP_PART_GDS=$(TOP_PART_GDS) SKIP_REPORT_METRICS=1 \
+  PNR_ROUTE_SETTINGS=$(PNR_ROUTE_SETTINGS) PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) TOP_PROJECT=$(TOP_PROJECT) TOP_VIEWS=$(TOP_VIEWS) TOP_PART_GDS=$(TOP_PART_GDS) SKIP_REPORT_METRICS=1 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_STAGE = PLATFORM_DIR=$(TOP_KIT) STAGE_VT="$(TOP_VT)" STAGE_MACROS=mcr_part
@@ -154,7 +154,8 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/route_setup.tcl $(TOP_DIR)
 	$(TOP_TIMED) top_grt $(TOP_FLOW) grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 	sh $(TOP_PROJECT)/scripts/check_global_route.sh $(TOP_LOGS)/5_1_grt.log $(TOP_OVERFLOW_LIMIT) || { rm -f $@; exit 1; }
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb $(PNR_ROUTED_REPAIR)
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_TIMED) top_route $(TOP_FLOW) route
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/detail_routed.odb
 	cp $(TOP_RESULTS)/5_route.odb $@
