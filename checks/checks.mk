@@ -185,7 +185,8 @@ selftest-flat-missing:
 check-flat:
 	python3 $(CHECKS_PROJECT)/scripts/flat_verdict.py $(FLAT_SUMMARIES)
 
-# whole-die DRC with the flow's deck, beside sign-off's sample of windows
+# whole-die DRC with the flow's deck, beside sign-off's sample of windows: the die in 20 um tiles, CHECK_DRC_THREADS
+# tiles at a time, each on one core
 CHECK_DRC_THREADS ?= 4
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_PART_GDS ?= $(CHECKS_PROJECT)/build/mcr_part/final.gds

@@ -44,10 +44,12 @@ step part_layout mcr_part-final mcr_part-views mcr_part-final-picture
 if [ "${result[part_layout]}" = PASS ]; then
   step part_signoff mcr_part-signoff
   step part_checks checks-part CHECK_STAGE=final
+  step part_drc_full check-drc-full-part CHECK_DRC_THREADS=${SIGNOFF_THREADS:-6}
   step top_layout mcr_top-final
 else
   skip part_signoff part_layout
   skip part_checks part_layout
+  skip part_drc_full part_layout
   skip top_layout part_layout
 fi
 
@@ -68,7 +70,7 @@ else
 fi
 
 echo
-echo "mcr_part: $(verdict part_signoff); flat timing: the hierarchy is timed flat at mcr_top; own checks ${result[part_checks]}"
+echo "mcr_part: $(verdict part_signoff); flat timing: the hierarchy is timed flat at mcr_top; own checks ${result[part_checks]}; whole-die DRC ${result[part_drc_full]}"
 flat=$(grep -h '^FLAT ' "$logs/top_flat.log" 2>/dev/null | tail -n 1)
 echo "mcr_top: $(verdict top_signoff); flat timing ${flat:-${result[top_flat]}}; own checks ${result[top_checks]}"
 echo "hand-off: views ${result[handoff]}; check ${result[handoff_check]}"
