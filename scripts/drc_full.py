@@ -29,9 +29,11 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 # the rule classes that sign-off's drc notes as stock on this design; the
-# deck names the M1.S.2 output with two blanks
+# deck names the M1.S.2 output with two blanks. LIG.LISD.S.7 is among the
+# classes that sign-off takes as stock for the kit's cells and their
+# abutment; its markers here lie where a TIEHIx1 abuts a DECAPx10.
 STOCK_RULES = {
-    "  ", "LIG.S.4-5", "M4.S.3", "M4.S.4", "M4.S.5", "M5.S.5", "V0.S.1",
+    "  ", "LIG.S.4-5", "LIG.LISD.S.7", "M4.S.3", "M4.S.4", "M4.S.5", "M5.S.5", "V0.S.1",
     "V2.M3.AUX.2", "V4.M5.AUX.2", "V5.M6.AUX.2",
 }
 
@@ -124,6 +126,15 @@ def centre(text, report):
     return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
 
 
+def rule_of(category):
+    """The rule's name: the deck gives LIG.LISD.S.7 its name and its description as one string."""
+    name = category.strip("'").split(" : ", 1)[0]
+    half = len(name) // 2
+    if name.strip() and len(name) % 2 == 0 and name[:half] == name[half:]:
+        name = name[:half]
+    return name
+
+
 def markers(report, tile):
     """Markers of one clip's report whose centre lies in its tile: {rule: count}, and those left out."""
     tree = ElementTree.parse(report)
@@ -139,7 +150,7 @@ def markers(report, tile):
         x, y = centre(value.strip(), report)
         if tile.left <= x < tile.right and tile.bottom <= y < tile.top or \
                 (x == tile.right and tile.right >= DIE.right) or (y == tile.top and tile.top >= DIE.top):
-            counts[category.strip("'")] += 1
+            counts[rule_of(category)] += 1
         else:
             outside += 1
     return counts, outside
