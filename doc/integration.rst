@@ -7,9 +7,12 @@ eight hardened instances of the partition ``mcr_part`` and 96
 pipeline. Ports, formats and registers are given in the interface
 specification, and the block's structure in the design plan.
 
-Figures below name the run that measured them. Run 010 is recorded under
-``runs/``. Figures marked "build 47a3321" were measured on a clean build of
-commit 47a3321, which has the same RTL, constraints and flow as run 010.
+Figures below name the run that measured them. Runs 010 and 022 are
+recorded under ``runs/``. Figures marked "build 47a3321" were measured on a
+clean build of commit 47a3321, which has the same RTL, constraints and flow
+as run 010. Run 022 added a timing repair on the routed wires of both levels
+(run 020), which changed the layout; port positions, supply points and scan
+chains are as before, and the timing and IR figures below are run 022's.
 
 Hand-off views
 --------------
@@ -242,32 +245,32 @@ second gives the worst slack of the port paths in functional mode.
      - Arrival at FF (ps)
    * - mean that the budgets count from
      - core_clk
-     - 482.7
-     - 285.3
+     - 491.5
+     - 292.9
    * - ingress (73 registers)
      - core_clk
-     - 468.1 to 475.6
-     - 279.4 to 283.2
+     - 470.6 to 482.3
+     - 288.5 to 291.8
    * - egress (66 registers a link)
      - core_clk
-     - 471.0 to 495.7
-     - 280.2 to 294.7
+     - 486.4 to 499.4
+     - 290.6 to 302.4
    * - ``core_rst_n`` (15 registers)
      - core_clk
-     - 468.0 to 495.0
-     - 278.1 to 293.3
+     - 482.3 to 497.7
+     - 291.8 to 300.2
    * - mean that the budgets count from
      - hclk
-     - 264.7
-     - 152.5
+     - 241.6
+     - 144.7
    * - AHB-Lite (128 registers)
      - hclk
-     - 260.0 to 266.3
-     - 150.0 to 154.1
+     - 235.3 to 243.9
+     - 142.3 to 148.2
    * - ``hresetn`` (120 registers)
      - hclk
-     - 260.0 to 266.3
-     - 150.0 to 154.1
+     - 235.3 to 243.9
+     - 142.3 to 148.2
 
 .. list-table::
    :header-rows: 1
@@ -279,45 +282,44 @@ second gives the worst slack of the port paths in functional mode.
      - Hold at FF, in (ps)
      - Hold at FF, out (ps)
    * - ingress
-     - +47.9
-     - +180.8
-     - +32.1
-     - +76.2
+     - +23.7
+     - +186.7
+     - +40.6
+     - +69.6
    * - egress, worst link
-     - +253.8
-     - +196.6
-     - +17.8
-     - +63.1
+     - +223.2
+     - +199.7
+     - +36.8
+     - +65.5
    * - AHB-Lite
-     - +607.7
-     - +67.9
-     - +57.7
-     - +36.6
+     - +639.0
+     - +53.9
+     - +50.7
+     - +38.9
    * - ``core_rst_n``
-     - +60.1
+     - +130.8
      -
-     - +40.3
+     - +46.0
      -
    * - ``hresetn``
-     - +67.9
+     - +53.9
      -
-     - +36.6
+     - +38.9
      -
 
-Both tables were measured on build 47a3321 by ``scripts/port_clocks.tcl``,
-run with OpenROAD on the top's final netlist and parasitics, with each
-partition timed by its Liberty view as in the top's sign-off. An arrival is
-taken midway between the early and the late derate, as the mean is. Run 010
-recorded the late arrival of the core_clk port registers, 496.5 to 527.3 ps
-at SS and 295.2 to 312.8 ps at FF, and build 47a3321 gives the same late
-figures within 0.1 ps. The worst AHB-Lite output paths start at
-``hresetn``, which reaches ``ahb_hreadyout`` and ``ahb_hresp`` without a
-register (interface specification, section Resets). The slacks are what this
-layout leaves beyond the budgets. They are not part of the budgets and change
-with every layout. Flat timing of both levels takes the mean over the
-registers of both levels and reads some port paths tighter, down to +8.9 ps
-of hold at FF from ``egr_credit[0]`` and +15.9 ps from ``hresetn`` to
-``ahb_hresp`` (run 013).
+Both tables were measured on the layout of run 022 (commit d4797ec) by
+``scripts/port_clocks.tcl``, run with OpenROAD on the top's final netlist and
+parasitics, with each partition timed by its Liberty view as in the top's
+sign-off. An arrival is taken midway between the early and the late derate,
+as the mean is. The worst AHB-Lite output paths start at ``hresetn``, which
+reaches ``ahb_hreadyout`` and ``ahb_hresp`` without a register (interface
+specification, section Resets). The slacks are what this layout leaves
+beyond the budgets. They are not part of the budgets and change with every
+layout: the ingress inputs' setup slack fell from +47.9 to +23.7 ps when the
+repair on the routed wires gave them hold buffers (run 020). Flat timing of
+both levels takes the mean over the registers of both levels and reads the
+``hresetn`` paths tighter, down to +19.9 ps of hold at FF to ``ahb_hresp``
+(run 022).
 
 A link partner must clock its interface registers at the mean of the
 block's clock in the first table. The constraints give each interface exactly the
@@ -347,7 +349,7 @@ the wire from the block's pin to the partner's register, and t\ :sub:`setup`
 and t\ :sub:`hold` are the partner register's own. Every interface carries
 data both ways, so s is bounded on both sides, and with the minimum delays at
 0 the hold rows leave the skew entirely to the partner's shortest paths.
-Note that the mean falls by 197 ps on core_clk and by 112 ps on hclk from SS
+Note that the mean falls by 199 ps on core_clk and by 97 ps on hclk from SS
 to FF. A chip clock tree that matches it at SS with other cells or with wire
 must be checked at FF too, where the difference becomes skew.
 
@@ -440,21 +442,22 @@ partition pins.
      - 0.8%
      - 0.265% (1.85 mV)
      - 0.261% (1.82 mV)
-     - build 47a3321
+     - build 47a3321, run 022
    * - top (``mcr_top``)
      - 2.2%
      - 1.60% (11.2 mV)
      - 1.95% (13.7 mV)
-     - build 47a3321
+     - build 47a3321, run 022
    * - both in series
      - 3%
      - 1.87%
      - 2.21%
-     - build 47a3321
+     - build 47a3321, run 022
 
 The sum in the last row is an upper bound, since the worst points of the two
 levels need not lie over each other. Run 010 gave the same worst drops to the
-digits it recorded (0.27% and 1.95%, 13.7 mV).
+digits it recorded (0.27% and 1.95%, 13.7 mV), and run 022, after the repair
+on the routed wires, the same figures as build 47a3321.
 
 The drop in the package and the bumps is not included, and the analysis is
 static, with ideal supplies at the source points. Macro power counts the
@@ -567,26 +570,28 @@ chip must cover the rest with its own data.
    * - setup and hold
      - SS and FF, both modes, 5% OCV, extracted parasitics, at each level
        and flat across both levels
-     - run 010
+     - run 022
    * - paths through the macros
      - estimates, from the macro's typical-only view with a 10% derate
-     - run 010
+     - run 022
    * - static IR drop
      - estimates, with the macro power above and ideal supplies at the
        source points
-     - build 47a3321
+     - run 022
    * - DRC, top
      - 404 of the die's 2,016 windows (20%), drawn by sign-off's default
        seed. 14 rule classes that stock ASAP7 blocks also break are not
        judged.
-     - run 010
+     - run 022
    * - DRC, top, further seeds
-     - no run recorded
-     -
+     - seeds 1 and 2 on release 1.0's layout, 694 windows in all (34.4%)
+     - run 018
    * - DRC, partition
-     - 37 of the die's 182 windows (20%), drawn by sign-off's default seed.
-       10 rule classes that stock ASAP7 blocks also break are not judged.
-     - build 47a3321
+     - 37 of the die's 182 windows (20%), drawn by sign-off's default seed,
+       and every window by the project's whole-die run of the flow's deck,
+       every rule but latch-up. 11 rule classes that stock ASAP7 blocks also
+       break are not judged.
+     - runs 021 and 022
    * - LVS
      - The kit has no LVS deck. The layout's metal and vias were traced to
        the cells' pins, and no device was extracted.

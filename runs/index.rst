@@ -218,3 +218,30 @@ each run that decided something is linked in the first column.
      - 1 track (top)
      - 0 judged
      - 4,775 / 7,182
+   * - `020-routed-repair <020-routed-repair.rst>`_
+     - both
+     - timing repair on the routed wires, trial build
+     - +61.3 / +26.4
+     - 0
+     - +20.6 / +21.8 (FF)
+     - 1 track (top)
+     -
+     - 4,809 / 7,470
+   * - `021-drc-whole-die <021-drc-whole-die.rst>`_
+     - partition
+     - whole-die DRC in tiles
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+   * - `022-record <022-record.rst>`_
+     - both
+     - sign-off with recorded figures and the routed repair, clean checkout
+     - +61.3 / +26.4
+     - 0
+     - +20.6 / +21.8 (FF)
+     - 1 track (top)
+     - 0 judged
+     - 4,809 / 7,470
