@@ -245,3 +245,12 @@ each run that decided something is linked in the first column.
      - 1 track (top)
      - 0 judged
      - 4,809 / 7,470
+   * - `023-top-drc-seed <023-top-drc-seed.rst>`_
+     - top
+     - a further DRC draw of run 022's layout
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
