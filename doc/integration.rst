@@ -584,8 +584,9 @@ chip must cover the rest with its own data.
        judged.
      - run 022
    * - DRC, top, further seeds
-     - seeds 1 and 2 on release 1.0's layout, 694 windows in all (34.4%)
-     - run 018
+     - seed 1 on this layout, 569 windows with the default draw (28.2%);
+       seeds 1 and 2 on release 1.0's layout, 694 windows in all (34.4%)
+     - runs 018 and 023
    * - DRC, partition
      - 37 of the die's 182 windows (20%), drawn by sign-off's default seed,
        and every window by the project's whole-die run of the flow's deck,
