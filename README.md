@@ -182,13 +182,13 @@ Open, with the reason each stays:
   and mutants. The banks run grew to about 19,000 core cycles with the
   checks of runs 012 and 017, and the checks of run 017 add about 3.5 s in
   all. Shorter banks runs missed faults and were not kept (run 012).
-- The top's global route ends one track over the router's adjusted
-  capacity on one M4 gcell edge, with physical tracks free and the detailed
-  route clean. On release 1.0's layout the edge lay where the spine meets
+- The top's global route ends over the router's adjusted capacity on one
+  M4 gcell edge, with physical tracks free and the detailed route clean. On release 1.0's layout the edge lay where the spine meets
   the east column, and its nets were the eastbound egress data, one column
   row's registers and the AHB slave's write data (run 013). In run 022 it
-  lies in the spine at (327.2, 144.8) um, with 20 of 19 tracks used by ten
-  nets, five of them clock nets; that edge was not analysed further.
+  lies in the spine at (327.2, 144.8) um: the router's log counts 2 tracks
+  over, its congestion report 20 used of 19 by ten nets, five of them clock
+  nets. That edge was not analysed further.
   Widening the spine was not tried.
 - The kit has one set of RC rules, so one SPEF serves every corner and the
   hand-off has no maximum or minimum RC view. The timing views lose the
