@@ -4,9 +4,10 @@ Recorded sign-off with the routed repair, from a clean checkout
 ``make signoff SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record`` ran on a clean
 clone of commit d4797ec with an empty ``build/``. The commit holds the
 routed repair of run 020 and the tiled whole-die DRC of run 021, which
-``make signoff`` now runs on the partition (step ``part_drc_full``). A DRC
-run of the partition (run 021) and a short timing run shared the machine
-for part of the time. The target took 139 minutes and ended with exit 0.
+``make signoff`` now runs on the partition (step ``part_drc_full``). DRC
+runs of the partition (run 021) and of the top (a draw that was stopped
+unfinished), layout trials and short timing runs shared the machine for
+part of the time. The target took 139 minutes and ended with exit 0.
 
 Both levels' final DEFs and netlists are byte for byte those of the trial
 build of run 020, and their GDS files equal in content (KLayout's layout
