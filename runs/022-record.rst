@@ -6,7 +6,7 @@ clone of commit d4797ec with an empty ``build/``. The commit holds the
 routed repair of run 020 and the tiled whole-die DRC of run 021, which
 ``make signoff`` now runs on the partition (step ``part_drc_full``). DRC
 runs of the partition (run 021) and of the top (a draw that was stopped
-unfinished), layout trials and short timing runs shared the machine for
+unfinished) and short timing runs shared the machine for
 part of the time. The target took 139 minutes and ended with exit 0.
 
 Both levels' final DEFs and netlists are byte for byte those of the trial
