@@ -584,7 +584,7 @@ chip must cover the rest with its own data.
        judged.
      - run 022
    * - DRC, top, further seeds
-     - seed 1 on this layout, 569 windows with the default draw (28.2%);
+     - seeds 1 and 2 on this layout, 702 windows with the default draw (34.8%);
        seeds 1 and 2 on release 1.0's layout, 694 windows in all (34.4%)
      - runs 018 and 023
    * - DRC, partition

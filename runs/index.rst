@@ -247,7 +247,7 @@ each run that decided something is linked in the first column.
      - 4,809 / 7,470
    * - `023-top-drc-seed <023-top-drc-seed.rst>`_
      - top
-     - a further DRC draw of run 022's layout
+     - two further DRC draws of run 022's layout
      -
      -
      -

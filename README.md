@@ -50,7 +50,7 @@ row, which that sign-off ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 | block | about 191,000 cells, 96 macros | | 191,677 logic cells as sign-off counts them (8 x 20,965 + 23,957), 96 macros |
 | outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, 52.0% at the floorplan | 626 x 312.12 um, channels 9.936 um |
 | mutants caught (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 18 of 20 |
-| DRC markers judged | none | 0 (37 of 182 windows); own whole-die check of every rule but latch-up: 0 (run 021) | 0 (404 of 2,016 windows; 569 over two draws, run 023) |
+| DRC markers judged | none | 0 (37 of 182 windows); own whole-die check of every rule but latch-up: 0 (run 021) | 0 (404 of 2,016 windows; 702 over three draws, run 023) |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
 All timing is with extracted parasitics and propagated clocks on the routed
@@ -158,8 +158,8 @@ Open, with the reason each stays:
   ingress descriptor inputs, which took up to six hold buffers each against
   their minimum input delay of 0 (run 020).
 - DRC of the top is a sample: on the final layout, sign-off's default draw
-  and seed 1 checked 569 of its 2,016 windows (28.2%) with no judged marker
-  (runs 022 and 023). On release 1.0's layout, three draws covered 694
+  and seeds 1 and 2 checked 702 of its 2,016 windows (34.8%) with no judged
+  marker (runs 022 and 023). On release 1.0's layout, three draws covered 694
   windows (34.4%) with none (run 018). The draws favour
   windows with logic cells, and on the partition nineteen draws reached
   63.2% of the windows, so sign-off's draws alone cannot reach 90%; the
