@@ -3,8 +3,9 @@
 set corner $::env(REPORT_CORNER)
 set kit $::env(REPORT_KIT)
 set inputs [concat $::env(REPORT_LIBS) $::env(REPORT_SPEF) $::env(REPORT_SDC)]
-if {[info exists ::env(REPORT_DB)]} {
-  lappend inputs $::env(REPORT_DB)
+set database $::env(REPORT_DB)
+if {$database ne ""} {
+  lappend inputs $database
 } else {
   lappend inputs {*}$::env(REPORT_NETLISTS) $::env(REPORT_BLOCK_SPEF)
 }
@@ -30,8 +31,8 @@ foreach library $::env(REPORT_LIBS) {
 
 # the routed level, or both levels' netlists with each block copy's own parasitics
 set blocks {}
-if {[info exists ::env(REPORT_DB)]} {
-  read_db $::env(REPORT_DB)
+if {$database ne ""} {
+  read_db $database
   read_spef $::env(REPORT_SPEF)
 } else {
   foreach netlist $::env(REPORT_NETLISTS) {
