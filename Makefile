@@ -13,6 +13,7 @@ include flow/mcr_part/part.mk
 include flow/mcr_top/top.mk
 include flow/handoff/handoff.mk
 include checks/checks.mk
+include flow/common/reports.mk
 
 help:
 	@echo "make ci         the checks that continuous integration runs"
