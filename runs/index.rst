@@ -254,3 +254,12 @@ each run that decided something is linked in the first column.
      -
      - 0 judged
      -
+   * - `024-clock-report <024-clock-report.rst>`_
+     - both
+     - cell origin by stage and clock tree of run 022's layout
+     -
+     -
+     -
+     -
+     -
+     -
