@@ -26,6 +26,9 @@ if {$vias == 0} {
   error "routed repair: no via resistance found in $::env(SET_RC_TCL)"
 }
 
+# the flow's cell list, as at every earlier stage; it leaves the hold delay cells free
+set_dont_use $::env(DONT_USE_CELLS)
+
 puts "routed repair: before"
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max -digits 1
