@@ -1,3 +1,5 @@
+source $::env(PART_HOOKS)/../common/scan_order.tcl
+
 # port budgets count from the mean clock arrival, so the constraints are read
 # again with the tree in place before timing is repaired
 set ::clock_tree_built 1

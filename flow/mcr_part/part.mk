@@ -3,6 +3,9 @@ PART_PROJECT := $(abspath $(PART_DIR)/../..)
 ifndef TOOLS_DIR
 include $(PART_PROJECT)/tools/tools.mk
 endif
+ifndef FLOW_DONT_USE
+include $(PART_PROJECT)/flow/common/cells.mk
+endif
 
 PART_BUILD := $(PART_PROJECT)/build/mcr_part
 PART_RESULTS := $(PART_BUILD)/results/asap7/mcr_part/base
@@ -49,7 +52,7 @@ $(PART_BUILD)/synth.v: $(PART_RTL) $(PART_RTL_LIST) $(PART_SDC) $(TOOLS_DIR)/syn
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(PART_BUILD) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 PART_STAGE = PLATFORM_DIR=$(PART_KIT) STAGE_VT="$(PART_VT)" STAGE_MACROS="$(PART_MACROS)"
 
@@ -61,7 +64,7 @@ $(PART_RESULTS)/1_2_yosys.v: $(PART_BUILD)/synth.v
 # floorplan, macros, taps, power grid, scan flops
 mcr_part-floorplan: $(PART_BUILD)/floorplan.def
 PART_FLOORPLAN_HOOKS := $(addprefix $(PART_DIR)/,config.mk outline.tcl pins.tcl macros.tcl pdn.tcl) \
-  $(PART_PROJECT)/flow/common/scan_swap.tcl
+  $(PART_PROJECT)/flow/common/scan_swap.tcl $(PART_PROJECT)/flow/common/cells.mk
 PART_PLACE_HOOKS := $(addprefix $(PART_PROJECT)/flow/common/,scan_stitch.tcl load_stage.tcl write_views.tcl check_stage.tcl)
 
 $(PART_BUILD)/floorplan.def: $(PART_RESULTS)/1_2_yosys.v $(PART_FLOORPLAN_HOOKS)
@@ -120,7 +123,8 @@ PART_STAGE_REPORTS := $(PART_BUILD)/reports/asap7/mcr_part/base
 
 # clock tree, then timing repair against the budgets that the tree moves
 mcr_part-cts: $(PART_BUILD)/cts.def
-$(PART_BUILD)/cts.def: $(PART_BUILD)/placed.def $(addprefix $(PART_DIR)/,cts_setup.tcl cts.tcl report.tcl)
+$(PART_BUILD)/cts.def: $(PART_BUILD)/placed.def $(addprefix $(PART_DIR)/,cts_setup.tcl cts.tcl report.tcl) \
+  $(PART_PROJECT)/flow/common/scan_order.tcl
 	rm -f $(PART_RESULTS)/[4-6]_* $(PART_RESULTS)/route.guide
 	$(PART_TIMED) cts $(PART_LATE_FLOW) do-cts
 	$(PART_STAGE) STAGE_DB=$(PART_RESULTS)/4_cts.odb STAGE_VIEW=$(PART_BUILD)/cts \

@@ -3,6 +3,9 @@ TOP_PROJECT := $(abspath $(TOP_DIR)/../..)
 ifndef TOOLS_DIR
 include $(TOP_PROJECT)/tools/tools.mk
 endif
+ifndef FLOW_DONT_USE
+include $(TOP_PROJECT)/flow/common/cells.mk
+endif
 SIGNOFF ?= signoff
 # cores for a whole sign-off run, and extra options such as --record
 SIGNOFF_THREADS ?= 6
@@ -50,7 +53,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=base \
   PLATFORM_DIR=$(TOP_KIT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   PNR_ROUTE_SETTINGS=$(PNR_ROUTE_SETTINGS) PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) TOP_PROJECT=$(TOP_PROJECT) TOP_VIEWS=$(TOP_VIEWS) TOP_PART_GDS=$(TOP_PART_GDS) SKIP_REPORT_METRICS=1 \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_STAGE = PLATFORM_DIR=$(TOP_KIT) STAGE_VT="$(TOP_VT)" STAGE_MACROS=mcr_part
 
@@ -85,7 +88,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v
 # floorplan: partitions, pins, taps, power grid and scan flops
 mcr_top-floorplan: $(TOP_BUILD)/floorplan.def
 TOP_PLACE_HOOKS := $(addprefix $(TOP_DIR)/,config.mk geometry.tcl partitions.tcl pins.tcl swap.tcl grid.tcl \
-  scan_stitch.tcl repair.tcl port_buffers.tcl report.tcl) $(wildcard $(TOP_PROJECT)/flow/common/*.tcl)
+  scan_stitch.tcl repair.tcl port_buffers.tcl report.tcl) $(wildcard $(TOP_PROJECT)/flow/common/*.tcl) \
+  $(TOP_PROJECT)/flow/common/cells.mk
 $(TOP_BUILD)/floorplan.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_HOOKS)
 	rm -f $(TOP_RESULTS)/1_synth.*
 	$(TOP_FLOW) clean_floorplan
@@ -135,7 +139,8 @@ mcr_top-early:
 
 # clock tree, then repair with the constraints read again on the built tree
 mcr_top-cts: $(TOP_BUILD)/cts.odb
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(TOP_DIR)/tree.tcl $(TOP_DIR)/tree_repair.tcl
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(TOP_DIR)/tree.tcl $(TOP_DIR)/tree_repair.tcl \
+  $(TOP_PROJECT)/flow/common/scan_order.tcl
 	$(TOP_FLOW) clean_cts
 	$(TOP_TIMED) top_cts $(TOP_FLOW) cts
 	cp $(TOP_RESULTS)/4_cts.odb $@

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] ../common/scan_order.tcl]
+
 # port budgets follow the tree once it is built, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
