@@ -58,10 +58,20 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# repair margins in ps; the hold margin covers flat timing at the top, which
-# reads hold inside the partition a few ps worse than the partition alone
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+# repair margins in ps: each stage's is the sign-off target plus the 95th
+# percentile of how much that stage's wire model reads slack above sign-off's
+# extraction on the same endpoints (the 99th for hold at the routed stage, the
+# last). The
+# targets are +12 ps hold at FF, since flat timing at the top reads hold inside
+# the partition 4 to 6 ps worse than the partition alone, and +10 ps setup at
+# SS. Gaps measured on run 022's layout (run 025), hold and setup:
+#   placement estimate (tree repair)    +6.9  -7.1
+#   global route estimate               +3.6  -1.5
+#   extraction (routed repair)          +2.1  +0.7
+export SETUP_SLACK_MARGIN = 3
+export HOLD_SLACK_MARGIN = 19
+export GRT_SETUP_MARGIN = 9
+export GRT_HOLD_MARGIN = 16
 
 # clock tree, with timing repaired afterwards against the port budgets that
 # the tree moves
@@ -78,8 +88,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # hold and setup repair on the extracted wires once detailed routing is done
 export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR)
 export ROUTED_REPAIR_SDC = $(PART_SDC)
-export ROUTED_REPAIR_HOLD_MARGIN ?= 20
-export ROUTED_REPAIR_SETUP_MARGIN ?= 10
+export ROUTED_REPAIR_HOLD_MARGIN ?= 14
+export ROUTED_REPAIR_SETUP_MARGIN ?= 11
 
 # the macro ships no layout of its own, so the GDS merge takes it empty
 export GDS_ALLOW_EMPTY = fakeram.*

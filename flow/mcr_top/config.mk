@@ -49,9 +49,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_l
 export PRE_CTS_TCL = $(TOP_DIR)/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/tree_repair.tcl
-export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
 export SKIP_PIN_SWAP = 1
+
+# repair margins in ps: each stage's is the sign-off target plus the 95th percentile of how much that stage's
+# wire model reads slack above sign-off's extraction on the same endpoints (the 99th for hold at the routed
+# stage, the last). The targets are +10 ps hold at FF and +45 ps setup at SS. Gaps measured on run 022's layout (run 025),
+# hold and setup:
+#   placement estimate (tree repair)    +3.6  +16.6
+#   global route estimate               +3.7  +10.6
+#   extraction (routed repair)          +5.4   +4.5
+export SETUP_SLACK_MARGIN = 62
+export HOLD_SLACK_MARGIN = 14
+export GRT_SETUP_MARGIN = 56
+export GRT_HOLD_MARGIN = 14
 
 # routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
@@ -60,8 +70,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_final.tcl
 # hold and setup repair on the extracted wires once detailed routing is done
 export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR)
 export ROUTED_REPAIR_SDC = $(TOP_SDC)
-export ROUTED_REPAIR_HOLD_MARGIN ?= 20
-export ROUTED_REPAIR_SETUP_MARGIN ?= 15
+export ROUTED_REPAIR_HOLD_MARGIN ?= 15
+export ROUTED_REPAIR_SETUP_MARGIN ?= 50
 
 # final: the partitions' own layout is merged into the stream, and the kit's memories have none
 export TOP_PART_GDS ?= $(TOP_PROJECT)/build/mcr_top/partition/final.gds

@@ -10,3 +10,7 @@ set_global_routing_layer_adjustment M7 0.10
 if {[info exists ::env(PNR_ROUTE_SETTINGS)] && $::env(PNR_ROUTE_SETTINGS) ne ""} {
   source $::env(PNR_ROUTE_SETTINGS)
 }
+
+# the repair after global routing has margins of its own
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
