@@ -32,9 +32,10 @@ CHECK_TOP_STEPS := scan-top reset-rtl reset-synth reset-netlist slvt-top
 CHECK_STEPS := $(CHECK_PART_STEPS) $(CHECK_TOP_STEPS)
 CHECK_SELFTESTS := selftest-scan-link selftest-scan-enable selftest-reset-slot_flag selftest-reset-gate_shut \
   selftest-slvt selftest-slvt-truncated selftest-global-route-short selftest-global-route-unread \
-  selftest-flat-hold-miss selftest-flat-missing selftest-drc-full
+  selftest-flat-hold-miss selftest-flat-missing selftest-drc-full \
+  selftest-drc-top-channel selftest-drc-top-band selftest-drc-top-over selftest-drc-top-unplaced
 
-.PHONY: check-global-route check-flat check-drc-full-part checks checks-part checks-top checks-selftest $(addprefix check-,$(CHECK_STEPS)) $(CHECK_SELFTESTS)
+.PHONY: check-global-route check-flat check-drc-full-part check-drc-top-area checks checks-part checks-top checks-selftest $(addprefix check-,$(CHECK_STEPS)) $(CHECK_SELFTESTS)
 
 # the kit has cell models for RVT only, and the LVT and SLVT cells share their function
 CHECK_KIT_MODELS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
@@ -197,3 +198,21 @@ selftest-drc-full:
 	mkdir -p $(CHECKS_BUILD)/selftest
 	$(CHECK_PYTHON) $(CHECKS_CASES)/drc_m2_spacing.py $(CHECKS_BUILD)/selftest/drc_m2_spacing.gds
 	$(call expect_failure,check-drc-full-part CHECK_PART_GDS=$(CHECKS_BUILD)/selftest/drc_m2_spacing.gds CHECK_RUN=$(CHECKS_BUILD)/selftest,judged rule M2.S)
+
+# DRC of the top outside its partitions' interiors, which the partition's whole-die check covers. Tiles inside an
+# interior run only M6 and the layers above it, which the top draws there
+CHECK_TOP_GDS ?= $(CHECKS_PROJECT)/build/mcr_top/final.gds
+CHECK_PART_CELL ?= mcr_part
+check-drc-top-area:
+	$(CHECK_PYTHON) $(CHECKS_PROJECT)/scripts/drc_full.py $(CHECK_TOP_GDS) $(CHECK_RUN)/drc_top_area $(CHECK_DRC_THREADS) \
+	  --partition $(CHECK_PART_CELL)
+
+# a stand-in top with one fault of its own in each case, beside a fault in the partition's interior that must not count
+DRC_TOP_EXPECTED_channel := judged rule M2.S.1: 1 markers in tile_05_01$$
+DRC_TOP_EXPECTED_band := judged rule M2.S.1: 1 markers in tile_01_01$$
+DRC_TOP_EXPECTED_over := judged rule M7.S.1: 2 markers in tile_02_01$$
+DRC_TOP_EXPECTED_unplaced := no cell mcr_part in the layout
+selftest-drc-top-channel selftest-drc-top-band selftest-drc-top-over selftest-drc-top-unplaced: selftest-drc-top-%:
+	mkdir -p $(CHECKS_BUILD)/selftest
+	$(CHECK_PYTHON) $(CHECKS_CASES)/drc_top_area.py $* $(CHECKS_BUILD)/selftest/drc_top_$*.gds
+	$(call expect_failure,check-drc-top-area CHECK_TOP_GDS=$(CHECKS_BUILD)/selftest/drc_top_$*.gds CHECK_RUN=$(CHECKS_BUILD)/selftest/$@,$(DRC_TOP_EXPECTED_$*))
