@@ -263,3 +263,12 @@ each run that decided something is linked in the first column.
      -
      -
      -
+   * - `026-top-drc-area <026-top-drc-area.rst>`_
+     - top
+     - DRC outside the partitions, six tiles timed, whole run not made
+     -
+     -
+     -
+     -
+     - 0 judged (six tiles)
+     -
