@@ -52,7 +52,7 @@ $(PART_BUILD)/synth.v: $(PART_RTL) $(PART_RTL_LIST) $(PART_SDC) $(TOOLS_DIR)/syn
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(PART_BUILD) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  DONT_USE_CELLS='$(PLACE_DONT_USE)' \
   -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 PART_STAGE = PLATFORM_DIR=$(PART_KIT) STAGE_VT="$(PART_VT)" STAGE_MACROS="$(PART_MACROS)"
 
@@ -118,7 +118,7 @@ mcr_part-ci: mcr_part-place mcr_part-check mcr_part-equiv mcr_part-early
 
 # stages from the clock tree on, each from the database that the one before it saved
 PART_CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS)
-PART_LATE_FLOW = $(PART_FLOW) CTS_ARGS='$(PART_CTS_ARGS)'
+PART_LATE_FLOW = $(PART_FLOW) CTS_ARGS='$(PART_CTS_ARGS)' DONT_USE_CELLS='$(HOLD_DONT_USE)'
 PART_STAGE_REPORTS := $(PART_BUILD)/reports/asap7/mcr_part/base
 
 # clock tree, then timing repair against the budgets that the tree moves

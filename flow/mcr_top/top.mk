@@ -26,7 +26,7 @@ TOP_THREADS ?= 4
 TOP_PART_BUILD := $(TOP_PROJECT)/build/mcr_part
 TOP_HANDOFF := $(TOP_BUILD)/partition
 TOP_HANDOFF_FILES := views/mcr_part.lef views/mcr_part_ss.lib views/mcr_part_tt.lib views/mcr_part_ff.lib \
-  final.gds final.v final.spef
+  views/mcr_part_ss.latency views/mcr_part_ff.latency final.gds final.v final.spef
 $(shell mkdir -p $(TOP_HANDOFF); for file in $(TOP_HANDOFF_FILES); do \
   test -f $(TOP_PART_BUILD)/$$file || continue; \
   cmp -s $(TOP_PART_BUILD)/$$file $(TOP_HANDOFF)/$$(basename $$file) || cp $(TOP_PART_BUILD)/$$file $(TOP_HANDOFF)/; done)
@@ -53,8 +53,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=base \
   PLATFORM_DIR=$(TOP_KIT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   PNR_ROUTE_SETTINGS=$(PNR_ROUTE_SETTINGS) PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) TOP_PROJECT=$(TOP_PROJECT) TOP_VIEWS=$(TOP_VIEWS) TOP_PART_GDS=$(TOP_PART_GDS) SKIP_REPORT_METRICS=1 \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  DONT_USE_CELLS='$(PLACE_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_LATE_FLOW = $(TOP_FLOW) DONT_USE_CELLS='$(HOLD_DONT_USE)'
 TOP_STAGE = PLATFORM_DIR=$(TOP_KIT) STAGE_VT="$(TOP_VT)" STAGE_MACROS=mcr_part
 
 .PHONY: mcr_top-synth mcr_top-floorplan mcr_top-place mcr_top-views mcr_top-early mcr_top-cts mcr_top-route \
@@ -140,9 +141,9 @@ mcr_top-early:
 # clock tree, then repair with the constraints read again on the built tree
 mcr_top-cts: $(TOP_BUILD)/cts.odb
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(TOP_DIR)/tree.tcl $(TOP_DIR)/tree_repair.tcl \
-  $(TOP_PROJECT)/flow/common/scan_order.tcl
-	$(TOP_FLOW) clean_cts
-	$(TOP_TIMED) top_cts $(TOP_FLOW) cts
+  $(TOP_DIR)/partition_taps.tcl $(TOP_PROJECT)/flow/common/scan_order.tcl $(TOP_HANDOFF)/mcr_part_ss.latency
+	$(TOP_LATE_FLOW) clean_cts
+	$(TOP_TIMED) top_cts $(TOP_LATE_FLOW) cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	grep -A8 '^worst slack\|^tns\|^Clock core_clk\|^Clock hclk' $(TOP_LOGS)/4_1_cts.log | tail -30
 
@@ -155,13 +156,13 @@ TOP_OVERFLOW_LIMIT ?= 0
 mcr_top-route: $(TOP_BUILD)/routed.odb
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/route_setup.tcl $(TOP_DIR)/route_final.tcl $(PNR_ROUTE_SETTINGS) \
   $(TOP_PROJECT)/scripts/check_global_route.sh
-	$(TOP_FLOW) clean_route
-	$(TOP_TIMED) top_grt $(TOP_FLOW) grt
+	$(TOP_LATE_FLOW) clean_route
+	$(TOP_TIMED) top_grt $(TOP_LATE_FLOW) grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 	sh $(TOP_PROJECT)/scripts/check_global_route.sh $(TOP_LOGS)/5_1_grt.log $(TOP_OVERFLOW_LIMIT) || { rm -f $@; exit 1; }
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb $(PNR_ROUTED_REPAIR)
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
-	$(TOP_TIMED) top_route $(TOP_FLOW) route
+	$(TOP_TIMED) top_route $(TOP_LATE_FLOW) route
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/detail_routed.odb
 	cp $(TOP_RESULTS)/5_route.odb $@
 	@violations=$$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt); \
@@ -171,8 +172,8 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb $(PNR_ROUTED_REPAIR)
 # final database, netlist, parasitics and stream with the partitions' layout merged in
 mcr_top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.png
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/routed.odb $(TOP_DIR)/final_setup.tcl $(TOP_PART_GDS)
-	$(TOP_FLOW) clean_finish
-	$(TOP_TIMED) top_final $(TOP_FLOW) finish
+	$(TOP_LATE_FLOW) clean_finish
+	$(TOP_TIMED) top_final $(TOP_LATE_FLOW) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
