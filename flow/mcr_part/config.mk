@@ -61,16 +61,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # repair margins in ps: each stage's is the sign-off target plus the 95th
 # percentile of how much that stage's wire model reads slack above sign-off's
 # extraction on the same endpoints (the 99th for hold at the routed stage, the
-# last). The
-# targets are +12 ps hold at FF, since flat timing at the top reads hold inside
-# the partition 4 to 6 ps worse than the partition alone, and +10 ps setup at
-# SS. Gaps measured on run 022's layout (run 025), hold and setup:
+# last), rounded up. Flat timing at the top reads the partition's own paths
+# 4 to 6 ps worse in hold and about 12 ps worse in setup than the partition
+# alone, so the targets are +12 ps hold at FF and +52 ps setup at SS, for +5
+# and +40 ps in flat timing. Gaps measured on run 022's layout (run 025), hold
+# and setup:
 #   placement estimate (tree repair)    +6.9  -7.1
 #   global route estimate               +3.6  -1.5
 #   extraction (routed repair)          +2.1  +0.7
-export SETUP_SLACK_MARGIN = 3
+export SETUP_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = 19
-export GRT_SETUP_MARGIN = 9
+export GRT_SETUP_MARGIN = 51
 export GRT_HOLD_MARGIN = 16
 
 # clock tree, with timing repaired afterwards against the port budgets that
@@ -88,8 +89,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # hold and setup repair on the extracted wires once detailed routing is done
 export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR)
 export ROUTED_REPAIR_SDC = $(PART_SDC)
-export ROUTED_REPAIR_HOLD_MARGIN ?= 14
-export ROUTED_REPAIR_SETUP_MARGIN ?= 11
+export ROUTED_REPAIR_HOLD_MARGIN ?= 15
+export ROUTED_REPAIR_SETUP_MARGIN ?= 53
 
 # the macro ships no layout of its own, so the GDS merge takes it empty
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -53,7 +53,7 @@ export SKIP_PIN_SWAP = 1
 
 # repair margins in ps: each stage's is the sign-off target plus the 95th percentile of how much that stage's
 # wire model reads slack above sign-off's extraction on the same endpoints (the 99th for hold at the routed
-# stage, the last). The targets are +10 ps hold at FF and +45 ps setup at SS. Gaps measured on run 022's layout (run 025),
+# stage, the last), rounded up. The targets are +10 ps hold at FF and +45 ps setup at SS. Gaps measured on run 022's layout (run 025),
 # hold and setup:
 #   placement estimate (tree repair)    +3.6  +16.6
 #   global route estimate               +3.7  +10.6
@@ -70,7 +70,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_final.tcl
 # hold and setup repair on the extracted wires once detailed routing is done
 export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR)
 export ROUTED_REPAIR_SDC = $(TOP_SDC)
-export ROUTED_REPAIR_HOLD_MARGIN ?= 15
+export ROUTED_REPAIR_HOLD_MARGIN ?= 16
 export ROUTED_REPAIR_SETUP_MARGIN ?= 50
 
 # final: the partitions' own layout is merged into the stream, and the kit's memories have none
