@@ -24,3 +24,10 @@ write_timing_model -library_name mcr_part_$corner -cell_name mcr_part $::env(STA
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUT)/mcr_part.lef
 }
+
+# mean clock latency of the registers and macros from the clock pin, late, which the top balances its own
+# registers against
+set latencies [lmap pin [all_registers -clock core_clk -clock_pins] {get_property $pin arrival_max_rise}]
+set latency [open $::env(STAGE_OUT)/mcr_part_$corner.latency w]
+puts $latency [format "%.2f" [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]]
+close $latency

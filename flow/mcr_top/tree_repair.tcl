@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] partition_taps.tcl]
 source [file join [file dirname [info script]] ../common/scan_order.tcl]
 
 # port budgets follow the tree once it is built, so the constraints are read again
