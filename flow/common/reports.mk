@@ -128,3 +128,58 @@ selftest-clock-report-unparsed:
 selftest-clock-report-unclocked:
 	$(call report_expect_failure,$(REPORT_MAKE) clock-report-part REPORT_OUT=$(REPORT_OUT)/selftest/unclocked \
 	  REPORT_PART_SDC=$(REPORT_PROJECT)/tests/cases/clock_gate_cut.sdc,no propagated clock arrival at 1 of)
+
+# hold endpoints near the limit at FF, sorted by the clock tree branches of launch and capture
+HOLD_CAUSE_BUILD ?= $(REPORT_PROJECT)/build
+HOLD_CAUSE_OUT ?= $(REPORT_PROJECT)/build/hold_causes
+HOLD_CAUSE_WINDOW ?= 35
+HOLD_CAUSE_MARGIN ?= 20
+HOLD_CAUSE_PART_DB ?= $(HOLD_CAUSE_BUILD)/mcr_part/results/asap7/mcr_part/base/6_final.odb
+HOLD_CAUSE_PART_KIT = $(HOLD_CAUSE_BUILD)/platform/asap7
+HOLD_CAUSE_TOP = $(HOLD_CAUSE_BUILD)/mcr_top
+HOLD_CAUSE_RUN = env CAUSE_CORNER=FF CAUSE_VT="RVT LVT SLVT" CAUSE_MODES="func shift" CAUSE_MARGIN=$(HOLD_CAUSE_MARGIN)
+
+# the stage less sign-off slack files of scripts/parasitic_gap.tcl, where they were made
+HOLD_CAUSE_GAPS ?=
+
+.PHONY: hold-causes hold-causes-part hold-causes-top hold-causes-selftest
+
+hold-causes: hold-causes-part hold-causes-top
+ifneq ($(HOLD_CAUSE_GAPS),)
+	tclsh $(REPORT_SCRIPTS)/gap_margins.tcl $(HOLD_CAUSE_GAPS) part top | tee $(HOLD_CAUSE_OUT)/gap_margins.txt
+endif
+
+hold-causes-part hold-causes-top: PNR_THREADS = 1
+
+hold-causes-part:
+	@mkdir -p $(HOLD_CAUSE_OUT)
+	$(HOLD_CAUSE_RUN) CAUSE_KIT=$(HOLD_CAUSE_PART_KIT) CAUSE_VIEWS=$(HOLD_CAUSE_PART_KIT)/lib/NLDM/fakeram7_128x64.lib \
+	  CAUSE_DB=$(HOLD_CAUSE_PART_DB) CAUSE_SPEF=$(HOLD_CAUSE_BUILD)/mcr_part/final.spef \
+	  CAUSE_SDC=$(REPORT_PROJECT)/constraints/mcr_part.sdc CAUSE_WINDOW=$(HOLD_CAUSE_WINDOW) \
+	  CAUSE_OUT=$(HOLD_CAUSE_OUT)/mcr_part $(PNR_RUN) $(REPORT_SCRIPTS)/hold_causes.tcl > $(HOLD_CAUSE_OUT)/mcr_part.log 2>&1 \
+	  || { grep -h 'hold causes' $(HOLD_CAUSE_OUT)/mcr_part.log || tail -5 $(HOLD_CAUSE_OUT)/mcr_part.log; exit 1; }
+	@cat $(HOLD_CAUSE_OUT)/mcr_part.txt
+
+hold-causes-top:
+	@mkdir -p $(HOLD_CAUSE_OUT)
+	$(HOLD_CAUSE_RUN) CAUSE_KIT=$(HOLD_CAUSE_TOP)/platform CAUSE_VIEWS=$(HOLD_CAUSE_TOP)/partition/mcr_part_ff.lib \
+	  CAUSE_DB=$(HOLD_CAUSE_TOP)/final.odb CAUSE_SPEF=$(HOLD_CAUSE_TOP)/final.spef \
+	  CAUSE_SDC=$(REPORT_PROJECT)/constraints/mcr_top.sdc CAUSE_WINDOW=$(HOLD_CAUSE_WINDOW) \
+	  CAUSE_OUT=$(HOLD_CAUSE_OUT)/mcr_top $(PNR_RUN) $(REPORT_SCRIPTS)/hold_causes.tcl > $(HOLD_CAUSE_OUT)/mcr_top.log 2>&1 \
+	  || { grep -h 'hold causes' $(HOLD_CAUSE_OUT)/mcr_top.log || tail -5 $(HOLD_CAUSE_OUT)/mcr_top.log; exit 1; }
+	@cat $(HOLD_CAUSE_OUT)/mcr_top.txt
+
+HOLD_CAUSE_SELFTESTS := selftest-hold-causes-placed selftest-hold-causes-empty
+.PHONY: $(HOLD_CAUSE_SELFTESTS)
+
+hold-causes-selftest: $(HOLD_CAUSE_SELFTESTS)
+
+# the partition's placed database, which has no clock tree yet
+selftest-hold-causes-placed:
+	$(call report_expect_failure,$(REPORT_MAKE) hold-causes-part HOLD_CAUSE_OUT=$(REPORT_OUT)/selftest/placed \
+	  HOLD_CAUSE_PART_DB=$(HOLD_CAUSE_BUILD)/mcr_part/results/asap7/mcr_part/base/3_place.odb,no clock tree)
+
+# a window that no endpoint falls in
+selftest-hold-causes-empty:
+	$(call report_expect_failure,$(REPORT_MAKE) hold-causes-part HOLD_CAUSE_OUT=$(REPORT_OUT)/selftest/empty \
+	  HOLD_CAUSE_WINDOW=-1000,endpoint list is empty)
