@@ -263,6 +263,15 @@ each run that decided something is linked in the first column.
      -
      -
      -
+   * - `025-hold-cause <025-hold-cause.rst>`_
+     - both
+     - hold endpoints of run 022's layout by clock branch, FF
+     -
+     -
+     -
+     -
+     -
+     -
    * - `026-top-drc-area <026-top-drc-area.rst>`_
      - top
      - DRC outside the partitions, six tiles timed, whole run not made
