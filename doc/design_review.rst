@@ -177,3 +177,75 @@ other three.
        last slot until its copies have left. ``WALK_CONTEXTS`` went from 20
        to 18 to keep the frozen outline at 52%.
      - ``+test=mix``, ``+test=workload``
+
+The clock distribution of release 1.1 (design plan, section Clock
+distribution) was reviewed in the same way before its release run. The
+proposal then asked the tree builder for -12 ps of latency at the link
+inputs' registers and +6 ps at the partition pins. The reviewer rebuilt the
+tree on the earlier release's placement and timed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - C1
+     - With -12 ps asked at the 80 link input registers, their FF hold at
+       the tree stage was still -39.7 ps (against -46.0 ps without). The
+       input delay counts from a reference register at the mean, whose
+       clock is taken early and the capture clock late, so about 40 ps of
+       the demand is derate on the tree's latency, and the builder made
+       only 8 to 11 ps of the skew at SS and 0 to 10 ps at FF.
+     - high
+     - The request was dropped. The inputs meet hold with delay cells from
+       the tree stage on, and the partition taps below remove the 14 ps by
+       which flat timing read the inputs worse than the top alone.
+     - run 027 (trial without and with the requests), sign-off FF hold
+       and flat timing of the release run
+   * - C2
+     - The latency requests made the whole core_clk tree later: the
+       register mean at SS rose from 571 to 633 ps, 36 ps of it for the
+       inputs alone, which costs 6 ps of derate at SS on every path.
+     - medium
+     - Both requests were dropped. Skew on purpose, where the design
+       needs it, is built after the tree at the pin that needs it.
+     - run 027, ``make clock-report``
+   * - C3
+     - In run 022 the partitions' registers were not 6 to 8 ps ahead of the
+       top's at both corners, as the request assumed: at SS they were 0.8
+       to 7.4 ps later, at FF between 8.0 ps ahead and 4.1 ps later, and
+       their pins spread by 8.7 ps (SS) and 14.2 ps (FF). One offset for
+       all partitions could not meet a 5 ps budget.
+     - medium
+     - Replaced by a tap at each partition pin, sized for that partition
+       from the partition's measured register latency and the top's
+       register mean at SS and FF after the tree is built.
+     - run 027, flat rows of ``make clock-report``
+   * - C4
+     - The tree script's summary line passed both clock ports to a call
+       that takes one object and stopped the top's tree stage.
+     - medium
+     - Fixed, then the script went back to its one setting when the
+       latency requests were dropped.
+     - ``make mcr_top-cts``
+   * - C5
+     - The routed stage's hold margins were rounded down (10 + 5.4 = 15.4
+       to 15 at the top, 12 + 2.1 = 14.1 to 14 in the partition), the only
+       margins below their own rule, at the only stage with no later
+       repair.
+     - low
+     - Rounded up to 16 and 15.
+     - sign-off FF hold at both levels
+   * - C6
+     - The plan placed the AHB slave, the only load of hclk, at the south
+       end of the east column. In the layout its registers lie at the
+       spine's east end, about 250 um from the hclk pin, which gives hclk
+       250 to 261 ps of insertion at SS for 217 registers.
+     - low
+     - The plan now states where the slave is placed. Fencing it near its
+       pins was not tried in this release.
+     - ``make clock-report`` (hclk insertion)

@@ -52,7 +52,8 @@ Top level
      - Per port group an 8-entry unicast queue, an 8-entry copy buffer, the
        weighted arbiter, the egress register and the link's credit counter.
    * - AHB-Lite slave
-     - south end of the east column
+     - east end of the spine, its pins on the south edge under the east
+       column
      - 32-bit word accesses. TBL_ADDR, TBL_WDATA_LO and TBL_WDATA_HI are
        hclk registers.
    * - control and table sequencer
@@ -311,8 +312,197 @@ after the acknowledge. The slave also sees ``core_rst_n`` through an
 core_clk enters on the south edge in the middle channel and runs north to
 the centre of the spine, from where it feeds the top's registers and the
 ``core_clk`` pin of each partition on its spine side. hclk enters on the
-south edge beside the AHB pins and serves only the south end of the east
-column.
+south edge beside the AHB pins, under the east column, and serves only the AHB
+slave, which is placed at the spine's east end.
+
+Clock distribution
+------------------
+
+Each clock is distributed by a buffered tree that the router's tree builder
+builds from the clock's port after placement. Clock gates drive subtrees of
+their own, which the builder balances against the free branches. Four parts
+of the distribution are the design's own: taps that balance the partitions to
+the top, a scan chain order that follows the tree, a repair margin for each
+stage and the cells that hold repair may use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - Level
+     - Clock
+     - Sinks
+     - Structure
+   * - top
+     - core_clk
+     - 12,040 registers behind 172 clock gates, the eight partitions' core_clk
+       pins
+     - A repeated trunk from the port on the south edge runs north in the
+       middle channel to the spine. Branches run along the spine and into the
+       east column. Each partition pin is driven through its own tap of one to
+       four buffers placed at the pin.
+   * - top
+     - hclk
+     - 217 registers behind 3 clock gates
+     - The AHB slave is placed at the spine's east end, near the control unit
+       that it talks to, so the trunk runs about 250 um from the port under
+       the east column.
+   * - partition
+     - core_clk
+     - about 6,650 registers behind 195 clock gates, 12 macros behind their
+       chip-enable gates
+     - The tree runs from the pin on the south edge. Leaves drive at most 64
+       pins.
+
+The tree script of each level finds the clock ports, the partitions, the
+clock gates and the register groups by query. Nothing in it names an
+instance.
+
+Balancing to the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's timing view carries its clock-tree path from the pin to its
+registers. The builder balances each partition pin so that the view's path
+meets the top's registers, but the bulk of the partition's registers lie
+below that path. Port budgets count from the mean arrival over all registers,
+so in flat timing the mean falls below the top's own and the inputs' hold
+reads worse than at the top alone. The partition's flow therefore writes the
+mean late latency of its registers and macros at SS and FF with its views.
+After the tree is built the top moves each partition pin behind a tap of
+buffers, one at a time and sized from a short list, until the partition's
+registers meet the top registers' mean within 3 ps at both corners or four
+buffers are placed.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+A shift path from QN to the next register's SI has a natural hold slack at FF
+of about +19 ps: clock to QN about 22 ps with the early derate, SI's hold time
+about -5 ps, and 8 ps of uncertainty. Where the two registers hang on
+different branches, the timer adds 10% of the clock latency that they do not
+share to the skew. On one leaf the common path removes it. Chains stitched by
+location alone change leaves on about four hops in five, which took 13,062
+hold cells at the top and 4,515 in each partition.
+
+After the tree is built and before the tree's hold repair, each chain is
+therefore ordered again. It keeps its registers and its ports, and its
+registers follow the tree's leaves depth first, the nearest branch next, with
+the registers of one leaf in nearest-neighbour order. The registers nearest
+the chain's scan-in and scan-out ports stay at its two ends, so that the port
+paths stay short in functional mode. A synchronizer's first stage is always
+followed by its second stage.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each stage's margin is the sign-off target plus the 95th percentile of how
+much the stage's wire model reads slack above sign-off's extraction on the
+same endpoints, rounded up. The routed stage is the last, so its hold margin
+takes the 99th percentile. The gaps were measured on the layouts of the
+release before this one (scripts/parasitic_gap.tcl). Flat timing at the top
+reads the partition's own paths 4 to 6 ps worse in hold and about 12 ps worse
+in setup than the partition alone, so the partition's targets carry those
+amounts above the flat targets of +5 ps hold and +40 ps setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 30
+
+   * - Stage and wire model
+     - Partition hold
+     - Partition setup
+     - Top hold
+     - Top setup
+     - Gaps (partition hold and setup, top hold and setup)
+   * - sign-off target
+     - 12
+     - 52
+     - 10
+     - 45
+     -
+   * - clock tree, placement estimate
+     - 19
+     - 45
+     - 14
+     - 62
+     - +6.9, -7.1, +3.6, +16.6
+   * - global route, route estimate
+     - 16
+     - 51
+     - 14
+     - 56
+     - +3.6, -1.5, +3.7, +10.6
+   * - routed, extraction
+     - 15
+     - 53
+     - 16
+     - 50
+     - +2.1, +0.7, +5.4, +4.5
+
+Margins and gaps are in ps. Hold is read at FF and setup at SS.
+
+Hold delay cells
+~~~~~~~~~~~~~~~~
+
+The kit's hold delay cells HB1xp67 to HB4xp67 are free at every stage that
+repairs hold (the tree, global route and routed stages) and barred at
+placement, whose repairs are for setup and design rules. One HB2xp67 gives
+about 30 ps at FF where a BUFx2 gives about 12, so hold is met with a fraction
+of the cells. With the cells free at placement, its setup repair placed an
+HB1xp67 as a buffer on an ingress input.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Budget
+     - SS
+     - FF
+   * - top core_clk insertion, register mean
+     - at most
+     - 600 ps
+     - 380 ps
+   * - top core_clk skew, 1st to 99th percentile
+     - at most
+     - 40 ps
+     - 30 ps
+   * - partition insertion, register mean
+     - at most
+     - 360 ps
+     - 200 ps
+   * - partition registers' mean against the top's, flat
+     - within
+     - 10 ps
+     - 10 ps
+   * - port registers against the mean
+     - within
+     - 30 ps
+     - 30 ps
+
+Each picosecond of insertion costs 0.1 ps of setup at SS and of hold at FF on
+every path whose clock branches part near the root, through the 5% derates.
+The budgets hold the release's tree with some room. They are measured by
+``make clock-report`` and sign-off's clocks check.
+
+Trees that were tried
+~~~~~~~~~~~~~~~~~~~~~
+
+Three other structures were built and measured, and none is used.
+
+- Own taps with the builder below them (``clock_tree_synthesis -clk_nets``)
+  left the nets behind clock gates unbuilt, with 1.35 ns of slew at gated
+  registers.
+- A hand-built hclk tree (a trunk of four repeaters over 246 um, a hub, a
+  balance buffer for the free registers, leaves of 24 registers) clocked the
+  free registers at 300 ps and the gated ones at 365 ps at SS, against the
+  builder's 282 ps.
+- Pin latencies built as skew by the builder, -12 ps at the link inputs'
+  registers and +6 ps at the partition pins, made the whole tree 21 ps later
+  at FF and 43 ps later at SS, which cost more setup than it gave hold.
 
 Resets
 ------
@@ -372,9 +562,10 @@ partition has two core_clk chains, and the top has two core_clk chains and
 one hclk chain. Their mapping to the ``scan_in`` and ``scan_out`` bits is
 given in the interface specification, section Top-level ports. Flops are
 replaced by scan flops after the floorplan and the chains are stitched by
-location after the first global placement. A chain never ends on the first
-stage of a synchronizer, so that a flop that can go metastable drives its
-second stage and no port. Clock gates open on ``scan_en``, so all registers
+location after the first global placement, and ordered again along the
+clock tree once it is built (section Clock distribution). A chain never ends
+on the first stage of a synchronizer, so that a flop that can go metastable
+drives its second stage and no port. Clock gates open on ``scan_en``, so all registers
 shift in shift mode. Scan ports lie on the south edge with the clock and
 reset pins.
 
