@@ -370,8 +370,10 @@ reads worse than at the top alone. The partition's flow therefore writes the
 mean late latency of its registers and macros at SS and FF with its views.
 After the tree is built the top moves each partition pin behind a tap of
 buffers, one at a time and sized from a short list, until the partition's
-registers meet the top registers' mean within 3 ps at both corners or four
-buffers are placed.
+registers meet the top registers' mean within 3 ps at both corners in the
+tree stage's estimate, or four buffers are placed. Routed, the release's
+partitions stand 10 to 19 ps after the top's registers at SS and 2 to 11 ps
+ahead at FF.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
@@ -456,37 +458,47 @@ Budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 44 16 20 20
 
    * - Figure
-     - Budget
+     - Bound
      - SS
      - FF
    * - top core_clk insertion, register mean
      - at most
-     - 600 ps
-     - 380 ps
+     - 680 ps
+     - 400 ps
    * - top core_clk skew, 1st to 99th percentile
      - at most
-     - 40 ps
+     - 35 ps
      - 30 ps
    * - partition insertion, register mean
      - at most
-     - 360 ps
-     - 200 ps
+     - 380 ps
+     - 210 ps
    * - partition registers' mean against the top's, flat
      - within
-     - 10 ps
-     - 10 ps
+     - 20 ps
+     - 20 ps
    * - port registers against the mean
      - within
      - 30 ps
      - 30 ps
 
-Each picosecond of insertion costs 0.1 ps of setup at SS and of hold at FF on
-every path whose clock branches part near the root, through the 5% derates.
-The budgets hold the release's tree with some room. They are measured by
-``make clock-report`` and sign-off's clocks check.
+The insertion bounds come from the ingress inputs, the paths with the least
+room at the top. They take hold at FF against a minimum input delay of 0 and
+setup at SS against 722 ps outside, both counted from the mean arrival, so the
+5% derates on the reference's and the capture's latency cost them 0.1 ps of
+hold per ps of insertion at FF and 0.1 ps of setup per ps at SS. A delay cell
+that gives 1 ps of hold at FF costs about 2.5 ps of setup at SS. In the
+release the inputs have about 35 ps of setup at SS beyond their target once
+their hold target is met, so the tree may grow by about 10% before that room
+is gone. The skew bounds keep the cross-leaf scan hops, one in 10 to 20 after
+the chain order, within the natural +19 ps of a shift path. The partitions'
+registers must stay near the top's, because flat timing's mean counts all of
+them and moves its port budgets by about 0.8 ps for each ps by which the
+partitions are off. The port registers' bound is sign-off's. The figures are
+measured by ``make clock-report`` and by sign-off's clocks check.
 
 Trees that were tried
 ~~~~~~~~~~~~~~~~~~~~~

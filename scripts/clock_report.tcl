@@ -134,7 +134,7 @@ proc table {header rows} {
 # rules for added cells, first match wins
 set rules {
   physical           {name FILLER_*, TAP_* or PHY_*}
-  {clock tree}       {name clkbuf*, clkinv*, clkload* or delaybuf*, and a buffer or inverter on the clock network traced from the clock ports}
+  {clock tree}       {name clkbuf*, clkinv*, clkload*, delaybuf* or *_clock_tap_* (the partition taps), and a buffer or inverter on the clock network traced from the clock ports}
   hold               {name hold*}
   {clock repair}     {a name of the next two rules, and on the clock network}
   {setup and design} {name rebuffer*, split*, clone*, gate_clone*, remap*, load_slew*, max_cap*, max_length*, fanout* or wire*}
@@ -161,6 +161,9 @@ proc classify {name master role} {
     return [list physical $prefix]
   }
   set prefix [prefix_of $name $tree_prefixes]
+  if {$prefix eq "" && [string match *_clock_tap_* $name]} {
+    set prefix clock_tap
+  }
   if {$prefix ne ""} {
     if {$role ni {buffer inverter}} {
       fail "clock tree cell $name ($master) is not a buffer or inverter on the clock network"

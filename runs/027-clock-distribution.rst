@@ -1,0 +1,124 @@
+Clock distribution and hold repair, trials towards release 1.1
+==============================================================
+
+Run 025 found that almost all of run 022's hold cells sat on scan hops
+between registers on different leaves of the clock tree, and that most of
+them were asked for only by the repair's 20 ps margin. The trials below
+changed one part of the distribution or the repair at a time. Each built both
+levels from synthesis with the flow of its commit on the design branch, read
+flat timing with ``make mcr_top-flat-verdict`` and, where given, sign-off's
+slack check alone (``signoff run ... --only slack`` with its own ``--out``).
+Hold cells are the instances named ``hold*`` in the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 10 13 13 14
+
+   * - Trial
+     - Change
+     - Top hold cells
+     - Partition hold cells
+     - Top sign-off setup / hold (ps)
+     - Partition sign-off setup / hold (ps)
+     - Flat setup / hold (ps)
+   * - run 022
+     - release candidate before this work
+     - 15,556
+     - 5,194
+     - +26.4 / +21.8
+     - +61.3 / +20.6
+     - +21.8 / +19.9
+   * - 1
+     - scan chains ordered along the tree, hold delay cells free at every
+       stage, margins from the measured gaps
+     - 1,230
+     - 750
+     - not run
+     - +65.0 / +18.0
+     - +21.2 / +4.8
+   * - 2
+     - chain ends kept at the scan ports; the builder given BUFx16f and
+       BUFx24, a BUFx24 root and a 50 ps slew aim
+     - 721
+     - 583
+     - not run
+     - not run
+     - +40.5 / -2.5
+   * - 3
+     - the builder's settings of trial 1 again, top routed setup margin 50
+     - not counted
+     - 583
+     - +83.1 / +2.8
+     - not run
+     - +40.5 / -8.4
+   * - 4
+     - delay cells barred at placement; pin latencies built as skew, -12 ps
+       at the link inputs' registers and +6 ps at the partition pins
+     - 1,824
+     - 583
+     - +41.7 / +19.3
+     - +45.8 / +16.6
+     - +34.2 / +6.0
+   * - 5
+     - pin latencies dropped, partition setup target +52 ps, routed hold
+       margins 16 ps (top) and 15 ps (partition)
+     - 1,689
+     - 685
+     - +73.3 / +12.8
+     - +81.4 / +14.9
+     - +58.7 / -1.1
+   * - 6
+     - taps at the partition pins
+     - 1,598
+     - 685
+     - +78.0 / +11.2
+     - as trial 5
+     - +60.7 / +7.2
+
+The chain order did most of the work: in trial 1 a partition chain changed
+leaves about 165 times instead of about 2,000, and the partition's hold cells
+fell from 5,194 to 750. The chain ends moved to the scan ports in trial 2
+after trial 1's flat timing ran its worst setup path (+21.2 ps) from the last
+register of a partition chain, which the order had left across the
+partition, to ``scan_out[15]``.
+
+Trial 2's slew aim of 50 ps shortened the builder's own estimate of the top's
+tree by 50 ps at SS, but the routed tree came out 20 ps later at FF (top
+register mean 328.9 ps against 308.3 ps). In trials 1 to 3 the ingress inputs
+were the worst hold paths in flat timing. Their repair was held back by the
+setup margins, and flat timing read them about 12 ps worse than sign-off,
+whose port budgets count from a mean over the top's registers alone. Trial 4
+asked the builder for skew instead, as the design review's findings C1 to C3
+show: the whole tree moved later (FF top register mean 325.6 ps against
+304.3 ps, SS all registers 553.1 ps against 509.7 ps), which cost setup at
+both levels. Trial 4's partition also showed that flat timing reads the
+partition's own paths about 12 ps worse in setup than the partition alone
+(+34.2 ps against +45.8 ps), which set trial 5's partition target.
+
+Trial 5's higher setup target made the partition's own tree longer (its
+view's clock tree path at FF rose from 124 to 149 ps to 155 to 179 ps), and
+the builder, which balances a partition pin to the latest register of the
+view, then left the partition's registers 20 ps ahead of the top's at FF
+(flat means 342.8 ps against 363.0 ps). Flat timing's mean fell below the
+top's, and the ingress hold read -1.1 ps flat against +12.8 ps in sign-off.
+Trial 6 puts a tap of buffers in front of each partition pin, sized from the
+partition's own register latency (179.4 ps at FF and 335.1 ps at SS, written
+with its views), which brought the flat means within 5 ps (358.0 ps over all
+registers, 363.1 ps over the top's) and flat hold to +7.2 ps.
+
+Tree-stage trials that did not reach a layout:
+
+- Own tap nets with the builder below them (``clock_tree_synthesis -clk_nets
+  core_clk``): 201 buffers, the nets behind the 172 clock gates left unbuilt,
+  and 1,354 ps of slew at gated registers.
+- A hand-built hclk tree (four repeaters over 246 um, a hub, a balance buffer
+  for the 62 free registers, leaves of 24 registers): 300 ps at SS to the free
+  registers and 365 ps to the gated ones, against the builder's 282 ps. The
+  three ICGx1 gates drive their leaves too slowly.
+
+Trial 6 is the design of release 1.1. Its top was built again at the default
+four threads of ``make signoff``. The DEF is identical to the one built at
+eight threads; the GDS differs only in its header.
+
+Not checked here: the trials were judged by flat timing and sign-off's slack
+check only. Sign-off's other checks ran on trial 6 alone (runs 028 and 029).
