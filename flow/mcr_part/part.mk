@@ -123,7 +123,7 @@ PART_STAGE_REPORTS := $(PART_BUILD)/reports/asap7/mcr_part/base
 
 # clock tree, then timing repair against the budgets that the tree moves
 mcr_part-cts: $(PART_BUILD)/cts.def
-$(PART_BUILD)/cts.def: $(PART_BUILD)/placed.def $(addprefix $(PART_DIR)/,cts_setup.tcl cts.tcl report.tcl) \
+$(PART_BUILD)/cts.def: $(PART_BUILD)/placed.def $(addprefix $(PART_DIR)/,cts_setup.tcl cts.tcl report.tcl part.mk) \
   $(PART_PROJECT)/flow/common/scan_order.tcl
 	rm -f $(PART_RESULTS)/[4-6]_* $(PART_RESULTS)/route.guide
 	$(PART_TIMED) cts $(PART_LATE_FLOW) do-cts
