@@ -74,6 +74,20 @@ Hold cells are the instances named ``hold*`` in the final database.
      - +78.0 / +11.2
      - as trial 5
      - +60.7 / +7.2
+   * - 7
+     - the scan-out buffers of the partition kept through the repairs
+     - 1,471
+     - 878
+     - +49.5 / +10.7
+     - see run 028
+     - +32.2 / +8.3
+   * - 8
+     - the partition's tree built with the top's LVT buffers
+     - not counted
+     - not counted
+     - not run
+     - not run
+     - +50.3 / +2.3
 
 The chain order did most of the work: in trial 1 a partition chain changed
 leaves about 165 times instead of about 2,000, and the partition's hold cells
@@ -116,9 +130,33 @@ Tree-stage trials that did not reach a layout:
   registers and 365 ps to the gated ones, against the builder's 282 ps. The
   three ICGx1 gates drive their leaves too slowly.
 
-Trial 6 is the design of release 1.1. Its top was built again at the default
-four threads of ``make signoff``. The DEF is identical to the one built at
-eight threads; the GDS differs only in its header.
+Trial 6 failed sign-off's port buffer check on the partition: with the
+partition's setup margins of trial 5, the tree stage's repair had removed the
+two scan-out buffers as buffers on setup-critical functional paths. Trial 7
+keeps them. Its partition then came out with another repair, the partitions'
+registers stood 18 ps after the top's at SS (flat means 626.8 ps against
+609.1 ps) and 3 ps ahead at FF, and the ingress inputs read +32.2 ps of setup
+flat against +49.5 ps in sign-off. The taps are sized on the tree stage's
+estimate, and a buffer's delay grows from FF to SS by more than the gap that
+it closes, so no tap size brings a partition to the top's mean at both
+corners.
+
+Trial 8 gave the partition's tree the top's LVT buffers, whose latency scales
+from FF to SS as the top's does (the partition's mean rose from 153.4 ps at
+FF to 260.9 ps at SS, against 182.9 ps and 343.1 ps with the kit's RVT
+buffers). Flat setup reached +50.3 ps, but the builder then gave hclk eight
+levels instead of six (184 ps at FF against 148 ps), and the bus reset's port
+to port paths to ``ahb_hreadyout`` and ``ahb_hresp`` fell to +2.3 ps of hold.
+Those paths start and end at ports whose budgets count from hclk's mean, so
+10% of hclk's latency is their hold demand, and their setup at SS (+52.5 ps)
+leaves no room for delay cells. Trial 8 was not kept.
+
+Trial 7 is the design of release 1.1, built at the thread counts of ``make
+signoff``. Trial 6's top, built at eight threads and again at the default
+four, gave an identical DEF and GDS files that are equal by a layout
+comparison in KLayout. Trial 7 misses one target of this release: flat setup at SS is +32.2 ps against
++40 ps, on the ingress inputs (trials 4, 7 and 8 were the attempts).
 
 Not checked here: the trials were judged by flat timing and sign-off's slack
-check only. Sign-off's other checks ran on trial 6 alone (runs 028 and 029).
+check only. Sign-off's other checks ran on trial 7 alone (runs 028 and 029).
+Trial 6's clocks and electrical checks ran too, and passed on the top.

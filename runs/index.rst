@@ -281,3 +281,12 @@ each run that decided something is linked in the first column.
      -
      - 0 judged (six tiles)
      -
+   * - `027-clock-distribution <027-clock-distribution.rst>`_
+     - both
+     - clock distribution and hold repair, eight trials
+     - +32.2 (flat)
+     -
+     - +8.3 (flat, FF)
+     -
+     -
+     -

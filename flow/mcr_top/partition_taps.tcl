@@ -84,7 +84,7 @@ foreach partition [lsort -command {apply {{a b} {string compare [$a getName] [$b
     set y [expr {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax] ? [$outline yMin] - round(3 * $dbu) : [$outline yMax] + round(3 * $dbu)}]
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block "${name}_clock_tap_$index"]
+    set tap_net [odb::dbNet_create $block "${name}_clock_tap_net_$index"]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $net
     [$tap findITerm Y] connect $tap_net
