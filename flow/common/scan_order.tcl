@@ -346,14 +346,7 @@ dict for {index chain} $chains {
     set net [output_net [lindex $inst 0]]
   }
   lassign $tail kind term
-  set kept [expr {$kind eq "tail" && [[$term getInst] isDoNotTouch]}]
-  if {$kept} {
-    [$term getInst] setDoNotTouch 0
-  }
   $term disconnect
   $term connect $net
-  if {$kept} {
-    [$term getInst] setDoNotTouch 1
-  }
   puts "scan order: chain $index, [llength $order] registers, leaf changes $before -> [leaf_changes $order]"
 }

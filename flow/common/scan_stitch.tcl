@@ -121,8 +121,6 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set pin_box [$output getBBox]
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + $band}]
   $buffer setPlacementStatus PLACED
-  # kept through the repairs, which would take it out of a setup-critical scan output in functional mode
-  $buffer setDoNotTouch 1
   incr stitched [llength $chain]
   puts "scan stitch: chain $c holds [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
