@@ -515,6 +515,9 @@ Three other structures were built and measured, and none is used.
 - Pin latencies built as skew by the builder, -12 ps at the link inputs'
   registers and +6 ps at the partition pins, made the whole tree 21 ps later
   at FF and 43 ps later at SS, which cost more setup than it gave hold.
+- The partition's tree from the top's LVT buffers scaled from FF to SS as the
+  top's does, but the builder then gave hclk two more levels, and the bus
+  reset's port to port paths lost their hold margin.
 
 Resets
 ------

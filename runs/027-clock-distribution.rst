@@ -75,19 +75,26 @@ Hold cells are the instances named ``hold*`` in the final database.
      - as trial 5
      - +60.7 / +7.2
    * - 7
-     - the scan-out buffers of the partition kept through the repairs
+     - the partition's two scan-out buffers marked dont-touch
      - 1,471
      - 878
      - +49.5 / +10.7
-     - see run 028
+     - failed, see below
      - +32.2 / +8.3
    * - 8
-     - the partition's tree built with the top's LVT buffers
+     - 7 with the partition's tree built from the top's LVT buffers
      - not counted
      - not counted
      - not run
      - not run
      - +50.3 / +2.3
+   * - 9
+     - 6 with the partition's repairs keeping every buffer
+     - 1,481
+     - 568
+     - see run 028
+     - see run 028
+     - +44.7 / +5.4
 
 The chain order did most of the work: in trial 1 a partition chain changed
 leaves about 165 times instead of about 2,000, and the partition's hold cells
@@ -120,26 +127,19 @@ partition's own register latency (179.4 ps at FF and 335.1 ps at SS, written
 with its views), which brought the flat means within 5 ps (358.0 ps over all
 registers, 363.1 ps over the top's) and flat hold to +7.2 ps.
 
-Tree-stage trials that did not reach a layout:
-
-- Own tap nets with the builder below them (``clock_tree_synthesis -clk_nets
-  core_clk``): 201 buffers, the nets behind the 172 clock gates left unbuilt,
-  and 1,354 ps of slew at gated registers.
-- A hand-built hclk tree (four repeaters over 246 um, a hub, a balance buffer
-  for the 62 free registers, leaves of 24 registers): 300 ps at SS to the free
-  registers and 365 ps to the gated ones, against the builder's 282 ps. The
-  three ICGx1 gates drive their leaves too slowly.
-
 Trial 6 failed sign-off's port buffer check on the partition: with the
 partition's setup margins of trial 5, the tree stage's repair had removed the
 two scan-out buffers as buffers on setup-critical functional paths. Trial 7
-keeps them. Its partition then came out with another repair, the partitions'
-registers stood 18 ps after the top's at SS (flat means 626.8 ps against
-609.1 ps) and 3 ps ahead at FF, and the ingress inputs read +32.2 ps of setup
-flat against +49.5 ps in sign-off. The taps are sized on the tree stage's
-estimate, and a buffer's delay grows from FF to SS by more than the gap that
-it closes, so no tap size brings a partition to the top's mean at both
-corners.
+marked them dont-touch. The repair could not work around the mark: sign-off
+found a combinational loop through ``scan_out_buffer_0``, fighting drivers
+on both scan outputs and one register (``u_ring.copy_data[45]``) whose next
+state differed from the RTL. Its partition had also come out with another
+repair, the partitions' registers stood 18 ps after the top's at SS (flat
+means 626.8 ps against 609.1 ps), and the ingress inputs read +32.2 ps of
+setup flat against +49.5 ps in sign-off. The taps are sized on the tree
+stage's estimate, and a buffer's delay grows from FF to SS by more than the
+gap that it closes, so no tap size brings a partition to the top's mean at
+both corners.
 
 Trial 8 gave the partition's tree the top's LVT buffers, whose latency scales
 from FF to SS as the top's does (the partition's mean rose from 153.4 ps at
@@ -151,12 +151,23 @@ Those paths start and end at ports whose budgets count from hclk's mean, so
 10% of hclk's latency is their hold demand, and their setup at SS (+52.5 ps)
 leaves no room for delay cells. Trial 8 was not kept.
 
-Trial 7 is the design of release 1.1, built at the thread counts of ``make
-signoff``. Trial 6's top, built at eight threads and again at the default
-four, gave an identical DEF and GDS files that are equal by a layout
-comparison in KLayout. Trial 7 misses one target of this release: flat setup at SS is +32.2 ps against
-+40 ps, on the ingress inputs (trials 4, 7 and 8 were the attempts).
+Trial 9 keeps every buffer in the partition's tree stage and global route
+repairs (the flow's ``SKIP_BUFFER_REMOVAL``) and is the design of release
+1.1, built at the thread counts of ``make signoff``. Trial 6's top, built at
+eight threads and again at the default four, gave an identical DEF and GDS
+files that are equal by a layout comparison in KLayout.
+
+Tree-stage trials that did not reach a layout:
+
+- Own tap nets with the builder below them (``clock_tree_synthesis -clk_nets
+  core_clk``): 201 buffers, the nets behind the 172 clock gates left unbuilt,
+  and 1,354 ps of slew at gated registers.
+- A hand-built hclk tree (four repeaters over 246 um, a hub, a balance buffer
+  for the 62 free registers, leaves of 24 registers): 300 ps at SS to the free
+  registers and 365 ps to the gated ones, against the builder's 282 ps. The
+  three ICGx1 gates drive their leaves too slowly.
 
 Not checked here: the trials were judged by flat timing and sign-off's slack
-check only. Sign-off's other checks ran on trial 7 alone (runs 028 and 029).
-Trial 6's clocks and electrical checks ran too, and passed on the top.
+check only, with two exceptions: sign-off's clocks and electrical checks
+passed on trial 6's top, and every check but DRC ran on trial 7, which failed
+as above. Trial 9's sign-off is runs 028 and 029.

@@ -283,10 +283,10 @@ each run that decided something is linked in the first column.
      -
    * - `027-clock-distribution <027-clock-distribution.rst>`_
      - both
-     - clock distribution and hold repair, eight trials
-     - +32.2 (flat)
+     - clock distribution and hold repair, nine trials
+     - +44.7 (flat)
      -
-     - +8.3 (flat, FF)
+     - +5.4 (flat, FF)
      -
      -
      -
