@@ -58,7 +58,7 @@ proc scan_loads {net} {
             set load_net [$output getNet]
             # a buffer that only drives the scan-out port is the chain's tail
             set ports [lmap bterm [$load_net getBTerms] {$bterm getName}]
-            if {[llength [$load_net getITerms]] == 1 && [llength $ports] == 1 && [string match scan_out* $ports]} {
+            if {[llength [$load_net getITerms]] == 1 && [llength $ports] == 1 && [string match scan_out* [lindex $ports 0]]} {
               lappend found [list tail $iterm]
             } else {
               lappend nets $load_net
