@@ -70,9 +70,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 #   global route estimate               +3.6  -1.5
 #   extraction (routed repair)          +2.1  +0.7
 export SETUP_SLACK_MARGIN = 45
-# the repairs keep every buffer: at these setup margins the tree stage's repair took out the two scan-out
-# buffers, and the ports then met logic with no buffer between
-export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 19
 export GRT_SETUP_MARGIN = 51
 export GRT_HOLD_MARGIN = 16
