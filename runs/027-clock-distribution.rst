@@ -92,9 +92,16 @@ Hold cells are the instances named ``hold*`` in the final database.
      - 6 with the partition's repairs keeping every buffer
      - 1,481
      - 568
-     - see run 028
-     - see run 028
+     - not run
+     - failed, see below
      - +44.7 / +5.4
+   * - 10
+     - 6 with the chain reorder's tail found again
+     - see run 028
+     - see run 028
+     - see run 028
+     - see run 028
+     - see run 028
 
 The chain order did most of the work: in trial 1 a partition chain changed
 leaves about 165 times instead of about 2,000, and the partition's hold cells
@@ -127,19 +134,23 @@ partition's own register latency (179.4 ps at FF and 335.1 ps at SS, written
 with its views), which brought the flat means within 5 ps (358.0 ps over all
 registers, 363.1 ps over the top's) and flat hold to +7.2 ps.
 
-Trial 6 failed sign-off's port buffer check on the partition: with the
-partition's setup margins of trial 5, the tree stage's repair had removed the
-two scan-out buffers as buffers on setup-critical functional paths. Trial 7
-marked them dont-touch. The repair could not work around the mark: sign-off
-found a combinational loop through ``scan_out_buffer_0``, fighting drivers
-on both scan outputs and one register (``u_ring.copy_data[45]``) whose next
-state differed from the RTL. Its partition had also come out with another
-repair, the partitions' registers stood 18 ps after the top's at SS (flat
-means 626.8 ps against 609.1 ps), and the ingress inputs read +32.2 ps of
-setup flat against +49.5 ps in sign-off. The taps are sized on the tree
-stage's estimate, and a buffer's delay grows from FF to SS by more than the
-gap that it closes, so no tap size brings a partition to the top's mean at
-both corners.
+Trial 6 failed sign-off's port buffer check on the partition's scan outputs,
+and its netlist failed the structure and equivalence checks, which were only
+run later. The chain reorder compared a port's name with a Tcl list, which
+quotes a bus bit's brackets, so it missed the scan-out buffer at the chain's
+end and moved the scan-out port itself onto the new last register's output.
+The port then had two drivers, and the repairs removed the idle scan-out
+buffer. Trials 7 and 9 treated the symptom, a dont-touch mark on the buffers
+and buffer removal turned off in the repairs, and failed the same checks:
+trial 7 with a loop through ``scan_out_buffer_0`` as well. Trial 10 finds the
+buffer and is the design of release 1.1.
+
+Trial 7's partition had also come out with another repair, and the
+partitions' registers stood 18 ps after the top's at SS (flat means 626.8 ps
+against 609.1 ps), so the ingress inputs read +32.2 ps of setup flat against
++49.5 ps in sign-off. The taps are sized on the tree stage's estimate, and a
+buffer's delay grows from FF to SS by more than the gap that it closes, so no
+tap size brings a partition to the top's mean at both corners.
 
 Trial 8 gave the partition's tree the top's LVT buffers, whose latency scales
 from FF to SS as the top's does (the partition's mean rose from 153.4 ps at
@@ -151,11 +162,9 @@ Those paths start and end at ports whose budgets count from hclk's mean, so
 10% of hclk's latency is their hold demand, and their setup at SS (+52.5 ps)
 leaves no room for delay cells. Trial 8 was not kept.
 
-Trial 9 keeps every buffer in the partition's tree stage and global route
-repairs (the flow's ``SKIP_BUFFER_REMOVAL``) and is the design of release
-1.1, built at the thread counts of ``make signoff``. Trial 6's top, built at
-eight threads and again at the default four, gave an identical DEF and GDS
-files that are equal by a layout comparison in KLayout.
+Trial 10 is built at the thread counts of ``make signoff``. Trial 6's top,
+built at eight threads and again at the default four, gave an identical DEF
+and GDS files that are equal by a layout comparison in KLayout.
 
 Tree-stage trials that did not reach a layout:
 
@@ -169,5 +178,6 @@ Tree-stage trials that did not reach a layout:
 
 Not checked here: the trials were judged by flat timing and sign-off's slack
 check only, with two exceptions: sign-off's clocks and electrical checks
-passed on trial 6's top, and every check but DRC ran on trial 7, which failed
-as above. Trial 9's sign-off is runs 028 and 029.
+passed on trial 6's top, and every check but DRC ran on the partitions of
+trials 7 and 9, which failed as above. Trial 10's sign-off is runs 028 and
+029.

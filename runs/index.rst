@@ -283,7 +283,7 @@ each run that decided something is linked in the first column.
      -
    * - `027-clock-distribution <027-clock-distribution.rst>`_
      - both
-     - clock distribution and hold repair, nine trials
+     - clock distribution and hold repair, ten trials
      - +44.7 (flat)
      -
      - +5.4 (flat, FF)
