@@ -7,12 +7,13 @@ eight hardened instances of the partition ``mcr_part`` and 96
 pipeline. Ports, formats and registers are given in the interface
 specification, and the block's structure in the design plan.
 
-Figures below name the run that measured them. Runs 010 and 022 are
+Figures below name the run that measured them. Runs 010, 022 and 028 are
 recorded under ``runs/``. Figures marked "build 47a3321" were measured on a
 clean build of commit 47a3321, which has the same RTL, constraints and flow
-as run 010. Run 022 added a timing repair on the routed wires of both levels
-(run 020), which changed the layout; port positions, supply points and scan
-chains are as before, and the timing and IR figures below are run 022's.
+as run 010. Run 028 signed off release 1.1's layout, whose clock tree,
+timing repair and scan chain order differ from run 022's; port positions and
+supply points are as before. The port clock and slack tables below are run
+028's layout, and the IR figures run 022's unless marked.
 
 Hand-off views
 --------------
@@ -245,32 +246,32 @@ second gives the worst slack of the port paths in functional mode.
      - Arrival at FF (ps)
    * - mean that the budgets count from
      - core_clk
-     - 491.5
-     - 292.9
+     - 521.1
+     - 309.6
    * - ingress (73 registers)
      - core_clk
-     - 470.6 to 482.3
-     - 288.5 to 291.8
+     - 496.7 to 502.0
+     - 293.9 to 296.8
    * - egress (66 registers a link)
      - core_clk
-     - 486.4 to 499.4
-     - 290.6 to 302.4
+     - 507.5 to 532.3
+     - 307.5 to 313.7
    * - ``core_rst_n`` (15 registers)
      - core_clk
-     - 482.3 to 497.7
-     - 291.8 to 300.2
+     - 501.2 to 529.9
+     - 296.8 to 311.6
    * - mean that the budgets count from
      - hclk
-     - 241.6
-     - 144.7
+     - 244.1
+     - 146.2
    * - AHB-Lite (128 registers)
      - hclk
-     - 235.3 to 243.9
-     - 142.3 to 148.2
+     - 242.8 to 245.1
+     - 143.5 to 148.9
    * - ``hresetn`` (120 registers)
      - hclk
-     - 235.3 to 243.9
-     - 142.3 to 148.2
+     - 242.8 to 245.1
+     - 143.5 to 148.9
 
 .. list-table::
    :header-rows: 1
@@ -282,32 +283,32 @@ second gives the worst slack of the port paths in functional mode.
      - Hold at FF, in (ps)
      - Hold at FF, out (ps)
    * - ingress
-     - +23.7
-     - +186.7
-     - +40.6
-     - +69.6
+     - +50.0
+     - +123.2
+     - +28.5
+     - +81.4
    * - egress, worst link
-     - +223.2
-     - +199.7
-     - +36.8
-     - +65.5
+     - +181.4
+     - +196.2
+     - +25.0
+     - +62.0
    * - AHB-Lite
-     - +639.0
-     - +53.9
-     - +50.7
-     - +38.9
+     - +635.7
+     - +92.9
+     - +57.2
+     - +24.0
    * - ``core_rst_n``
-     - +130.8
+     - +67.4
      -
-     - +46.0
+     - +44.8
      -
    * - ``hresetn``
-     - +53.9
+     - +92.9
      -
-     - +38.9
+     - +24.0
      -
 
-Both tables were measured on the layout of run 022 (commit d4797ec) by
+Both tables were measured on the layout of release 1.1 (runs 028 and 029) by
 ``scripts/port_clocks.tcl``, run with OpenROAD on the top's final netlist and
 parasitics, with each partition timed by its Liberty view as in the top's
 sign-off. An arrival is taken midway between the early and the late derate,
@@ -315,11 +316,13 @@ as the mean is. The worst AHB-Lite output paths start at ``hresetn``, which
 reaches ``ahb_hreadyout`` and ``ahb_hresp`` without a register (interface
 specification, section Resets). The slacks are what this layout leaves
 beyond the budgets. They are not part of the budgets and change with every
-layout: the ingress inputs' setup slack fell from +47.9 to +23.7 ps when the
-repair on the routed wires gave them hold buffers (run 020). Flat timing of
-both levels takes the mean over the registers of both levels and reads the
-``hresetn`` paths tighter, down to +19.9 ps of hold at FF to ``ahb_hresp``
-(run 022).
+layout. Flat timing of both levels takes the mean over the registers of both
+levels and reads the ``hresetn`` paths tighter, down to +4.1 ps of hold at FF
+to ``ahb_hresp``, and the ingress inputs down to +37.6 ps of setup at SS. The
+release's clock tree is longer than release 1.0's (the mean rose from 491.5
+to 521.1 ps at SS and from 292.9 to 309.6 ps at FF on core_clk), because the
+partitions' own trees grew with their setup target (design plan, section
+Clock distribution).
 
 A link partner must clock its interface registers at the mean of the
 block's clock in the first table. The constraints give each interface exactly the
@@ -349,7 +352,7 @@ the wire from the block's pin to the partner's register, and t\ :sub:`setup`
 and t\ :sub:`hold` are the partner register's own. Every interface carries
 data both ways, so s is bounded on both sides, and with the minimum delays at
 0 the hold rows leave the skew entirely to the partner's shortest paths.
-Note that the mean falls by 199 ps on core_clk and by 97 ps on hclk from SS
+Note that the mean falls by 212 ps on core_clk and by 98 ps on hclk from SS
 to FF. A chip clock tree that matches it at SS with other cells or with wire
 must be checked at FF too, where the difference becomes skew.
 

@@ -372,8 +372,9 @@ After the tree is built the top moves each partition pin behind a tap of
 buffers, one at a time and sized from a short list, until the partition's
 registers meet the top registers' mean within 3 ps at both corners in the
 tree stage's estimate, or four buffers are placed. Routed, the release's
-partitions stand 10 to 19 ps after the top's registers at SS and 2 to 11 ps
-ahead at FF.
+partitions stand 16 to 33 ps after the top's registers at SS and within 4 ps
+of them at FF, because a buffer's delay grows from FF to SS by more than the
+partitions' shortfall does.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~

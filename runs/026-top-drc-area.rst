@@ -84,19 +84,28 @@ their clip (GDS layers 18 to 96, the margin included). The 322 full tiles
 hold 89.5 million such shapes (278,000 a tile on average, 671,000 at most),
 which comes to about 64,000 s of processor time. With 190 interior tiles
 at about 6 s and the 154 s cut, the whole run at six processes would take
-about 184 minutes, and about 95 minutes at twelve. In ``make signoff`` the
-step ``top_drc_area`` runs at ``SIGNOFF_THREADS`` processes (six by
-default) and would add that time to the run.
+about 184 minutes, and about 95 minutes at twelve. That does not fit into
+``make signoff``, which takes about two and a half hours already, so the
+check stays a make target of its own.
 
 Running the clip in the deck's hierarchical mode was tried on tile_24_07.
 It had reached the M3 rules after 360 s, where the flat run is after
 242 s, and was stopped, so each clip still runs flat.
 
+Release 1.1's layout
+--------------------
+
+The check was started on the top of run 028 (GDS MD5 2ecc52e2) at five
+processes beside the sign-off runs, and paused and stopped for them:
+28 of the 512 tiles had finished when it was stopped, and no summary
+was written, so no marker of that layout was judged by it.
+
 Not checked
 -----------
 
-- The whole run on run 022's top was not made, so this run gives no marker
-  count for the top's area beyond the six tiles above.
+- The whole run was made neither on run 022's top nor on release 1.1's, so
+  this check gives no marker count for the top's area beyond the six tiles
+  above.
 - The check was not run on the top with every rule but latch-up
   (``RULES=all``).
 - Inside the interiors, M1 to M5, V0 to V5 and the device layers are left

@@ -290,3 +290,12 @@ each run that decided something is linked in the first column.
      -
      -
      -
+   * - `028-record <028-record.rst>`_
+     - both
+     - sign-off of release 1.1's layout with recorded figures
+     - +84.3 / +57.5
+     - 0
+     - +17.8 / +19.8 (FF)
+     - 1 track (top)
+     - 0 judged
+     - 4,559 / 6,406
