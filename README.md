@@ -62,12 +62,13 @@ listed under Release 1.1: hold and setup in flat timing.
 Release 1.1
 -----------
 
-Release 1.1 is not yet released. Its candidate is commit ced7dd2, which
-both levels signed off in run 028 with `--record` on the final build. The
-release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with
-an empty `build/`, has not been run: the records had to be taken again after
-the last fixes of the chain order, and the release run takes about two and a
-half hours. It stays open below. The release designs the clock distribution from
+Release 1.1 is not yet released. Its candidate is the flow of commit
+ced7dd2, whose layout both levels signed off in run 028 with `--record`, and
+whose figures `runs/signoff.csv` holds. The release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty `build/`, has
+not been run: the records had to be taken again after the last fixes of the
+chain order, and the release run takes about two and a half hours. It stays
+open below. The release designs the clock distribution from
 the floorplan and meets hold at its cause (design plan, section Clock
 distribution; runs 024 to 027).
 
