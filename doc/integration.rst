@@ -79,6 +79,15 @@ top's view drops the partitions' own 10% derate on the arcs through them
 better at SS than the top's own timing. The views are written with scan_en
 free, so they hold the arcs of both modes.
 
+A view carries a port's net as the pin's capacitance alone, while the
+database times the driving cell into the net's extracted RC. Where an input
+port drives a long net, the view therefore reads the port's own stage later.
+In release 1.1 (run 029) this is largest at the top's ``scan_in[18]``, which
+drives 9.8 fF to its first buffer: at FF the view reads setup 3.8 ps worse
+and hold 3.4 ps better than the database (hold slack 69.4 ps in the view,
+66.1 ps in the database). The hand-off check allows 3.0 ps and fails on
+that port.
+
 Ports
 -----
 

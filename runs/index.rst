@@ -296,6 +296,15 @@ each run that decided something is linked in the first column.
      - +84.3 / +57.5
      - 0
      - +17.8 / +19.8 (FF)
-     - 1 track (top)
+     - 10 edges of 1 track each (top, read in run 029)
+     - 0 judged
+     - 4,559 / 6,406
+   * - `029-release <029-release.rst>`_
+     - both
+     - release run of release 1.1, clean clone, release bars
+     - +84.3 / +57.5
+     - 0
+     - +17.8 / +19.8 (FF)
+     - 10 edges of 1 track each (top)
      - 0 judged
      - 4,559 / 6,406

@@ -23,12 +23,13 @@ egress logic at the east end.
 Targets and results
 -------------------
 
-Every figure comes from run 028, a whole sign-off of each level with
-`--record` (the partition, then the top) on a build of commit ced7dd2's flow
-at `make signoff`'s thread counts ([runs/028-record.rst](runs/028-record.rst)).
-Later commits change only documents and `runs/signoff.csv`. A clean rebuild
-of that commit, which the release run makes, has not been run. Hold cells and clock figures
-come from `make clock-report` on the same build. Bench figures come from the
+Every figure comes from run 029, the release run of release 1.1: `make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=12` on a clean clone of
+commit 817f747 with an empty `build/` ([runs/029-release.rst](runs/029-release.rst)).
+Its sign-off figures equal those that run 028 recorded in `runs/signoff.csv`
+(sign-off's record check, both levels). Later commits change only documents
+and `runs/`. Hold cells and clock figures come from `make clock-report` on
+the same build. Bench figures come from the
 runs of the testbench named in the row, which that sign-off ran. SS is
 0.63 V and 100 C, FF 0.77 V and 0 C.
 
@@ -52,7 +53,7 @@ runs of the testbench named in the row, which that sign-off ran. SS is
 | outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, 52.0% at the floorplan | 626 x 312.12 um, channels 9.936 um |
 | mutants caught (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 18 of 20 |
 | DRC markers judged | none | 0 (37 of 182 windows); own whole-die check of the metal and via rules: 0 judged (run 028) | 0 (404 of 2,016 windows); own check outside the partitions: not finished (run 026) |
-| sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks, release bars) | PASS (30 checks, release bars) |
 
 All timing is with extracted parasitics and propagated clocks on the routed
 databases. The macro has a typical-only view, so its timing and power, and
@@ -62,13 +63,14 @@ listed under Release 1.1: hold and setup in flat timing.
 Release 1.1
 -----------
 
-Release 1.1 is not yet released. Its candidate is the flow of commit
-ced7dd2, whose layout both levels signed off in run 028 with `--record`, and
-whose figures `runs/signoff.csv` holds. The release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout with an empty `build/`, has
-not been run: the records had to be taken again after the last fixes of the
-chain order, and the release run takes about two and a half hours. It stays
-open below. The release designs the clock distribution from
+Release 1.1 is commit 817f747. Its release run, run 029, is `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_THREADS=12` on a clean clone with an empty
+`build/`: SIGNOFF PASS at both levels with the release bars and nothing
+pending (`mcr_part` 29 checks, `mcr_top` 30 checks, the record check
+included), flat timing met in both modes at SS and FF, every own check and
+the partition's whole-die DRC passing and the hand-off written, in 111
+minutes. The run ended with exit status 2, because the hand-off check of the
+timing views fails on one port by 0.8 ps (open below). The release designs the clock distribution from
 the floorplan and meets hold at its cause (design plan, section Clock
 distribution; runs 024 to 027).
 
@@ -95,7 +97,7 @@ Changes since release 1.0 (commit 38d847f, run 016):
   hold cause analysis (`make hold-causes`, run 025).
 
 Before and after, from sign-off's figures (power on the workload run) of runs
-022 and 028 and from `make clock-report`:
+022 and 029 and from `make clock-report` on their builds:
 
 | figure | partition, run 022 | partition, release 1.1 | top, run 022 | top, release 1.1 |
 |---|---|---|---|---|
@@ -109,12 +111,12 @@ Before and after, from sign-off's figures (power on the workload run) of runs
 
 Closed:
 
-- Both levels were signed off by one uninterrupted `make signoff` from a
-  clean checkout with the release bars for release 1.0 (run 016, commit
-  38d847f), flat timing met in both modes at SS and FF, every own check and
-  the partition's whole-die DRC passing, and the hand-off written and
-  checked. Release 1.1's layout is signed off at both levels with `--record`
-  (run 028), and `runs/signoff.csv` holds its figures.
+- Both levels of release 1.1 were signed off by one uninterrupted `make
+  signoff` from a clean clone with the release bars (run 029, commit
+  817f747), every figure equal to those recorded in `runs/signoff.csv` by
+  run 028, flat timing met in both modes at SS and FF, and every own check
+  and the partition's whole-die DRC passing. Release 1.0 (run 016, commit
+  38d847f) was the last such run before.
 - Hold is met at its cause. Chain neighbours share a clock leaf, the margins
   follow the measured gaps, and the delay cells are free wherever hold is
   repaired: the top adds 1,636 hold cells in all stages (15,556 in run 022,
@@ -180,9 +182,6 @@ Closed:
 
 Open, with the reason each stays:
 
-- The release run of release 1.1 (`make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout with an empty `build/`) has not been run, and
-  release 1.0 stays the released hand-off until it passes.
 - Two targets of this release are missed, each after the trials of run 027.
   Flat timing reads hold at FF +4.1 ps (target +5) on the bus reset's port to
   port path to `ahb_hresp`, and setup at SS +37.6 ps (target +40) on the
@@ -210,9 +209,14 @@ Open, with the reason each stays:
   of its 512 tiles done and no summary, so no marker of that layout was
   judged by it (run 026). It takes about 18 processor-hours.
 - The hand-off check of the timing views fails on release 1.1's layout by
-  0.8 ps: the top's view and its database differ by 3.8 ps at `scan_in[18]`
-  in shift mode at FF (setup slack 5.7 ns), against 3.0 ps allowed. The
-  cause was not traced.
+  0.8 ps, in run 028 and in the release run: the top's view and its
+  database differ by 3.8 ps at `scan_in[18]` at FF, against 3.0 ps
+  allowed. The port drives a 9.8 fF net to its first buffer; the view
+  carries that net as the pin's capacitance, the database as extracted RC,
+  so the view reads the port's stage about 4 ps later: setup 3.8 ps
+  pessimistic, hold 3.4 ps optimistic (66.1 ps of hold slack in the
+  database). A buffer at the pin would end the long net; the layout was not
+  changed for it, and the allowance stays (run 029, integration notes).
 - Mutants that no test catches (runs 012 and 017). In the default draws
   these are only terms of clock gates whose registers take no reset and are
   written before they are read. The seed draws also leave the partition's
@@ -224,19 +228,21 @@ Open, with the reason each stays:
   in control logic). A fault that delays the walk a node operation meets by
   one round also passes the banks run, since the bench cannot place a node
   operation in a chosen core cycle.
-- The twelve bench runs took 52 s at the partition's sign-off and 53 s
-  at the top's in run 028, above the 40 s that sign-off advises for gatesim
+- The twelve bench runs took 53 s at the partition's sign-off and 49 s
+  at the top's in run 029, above the 40 s that sign-off advises for gatesim
   and mutants. The banks run grew to about 19,000 core cycles with the
   checks of runs 012 and 017, and the checks of run 017 add about 3.5 s in
   all. Shorter banks runs missed faults and were not kept (run 012).
-- The top's global route ends over the router's adjusted capacity on one
-  M4 gcell edge, with physical tracks free and the detailed route clean. On release 1.0's layout the edge lay where the spine meets
-  the east column, and its nets were the eastbound egress data, one column
-  row's registers and the AHB slave's write data (run 013). In run 022 it
-  lies in the spine at (327.2, 144.8) um: the router's log counts 2 tracks
-  over, its congestion report 20 used of 19 by ten nets, five of them clock
-  nets. That edge was not analysed further.
-  Widening the spine was not tried.
+- The top's global route ends over the router's adjusted capacity. On
+  release 1.1's layout (run 029) its log gives 10 gcell edges, each one
+  track over (5 on M2 and 5 on M4, horizontal), all in the spine between
+  x = 374 and 417 um, where the router reports free tracks on every one;
+  the detailed route ends with 0 violations. The edges carry the spine's
+  data and several core_clk and gated clock nets. Run 028's row in the run
+  index gave one track, a figure carried over from run 022's layout; it is
+  corrected there. On release 1.0's layout the edge lay where the spine
+  meets the east column (run 013). The edges were not analysed further, and
+  widening the spine was not tried.
 - The kit has one set of RC rules, so one SPEF serves every corner and the
   hand-off has no maximum or minimum RC view. The timing views lose the
   credit of a port's shared clock path and the partitions' own derate
