@@ -114,3 +114,10 @@ Not checked
   the top's M6 over a partition are not checked there.
 - A partition's outline is taken as the bounding box of its cell, which on
   this layout equals its boundary shape and its DEF outline.
+
+Later
+-----
+
+Run 029 ran the whole check on release 1.1's top after its release run:
+0 judged markers in 322 full tiles and 190 interior tiles, 87 minutes at
+14 processes.

@@ -205,9 +205,42 @@ CI
 DRC of the top outside the partitions
 -------------------------------------
 
-``make check-drc-top-area CHECK_DRC_THREADS=14`` was started on this
-build's top GDS once the release run had ended, at 14:22 UTC. Its result is
-added to this record when it ends.
+``make check-drc-top-area CHECK_DRC_THREADS=14`` ran on this build's top
+GDS (``build/mcr_top/final.gds``) in the same clone, once the release run
+had ended: 14:38 to 16:05 UTC, 1 h 27 min wall clock, 67,279 s of user
+time, 0.7 GB peak memory a process. Its summary::
+
+  gds /work/rel-1.1/build/mcr_top/final.gds
+  rules metal
+  tiles 512 (32 x 16) of 20 um, margin 2 um
+  tiles checked with the full deck 322
+  partitions 8 of mcr_part, band 4 um
+  tiles inside partitions, M6 and up only 190
+  time 5201 s, 68759 s in the deck
+  markers 0 judged, 463643 stock, 487149 in the margins
+  stock M1.S.2 23971
+  stock M4.S.3 173
+  stock M4.S.4 101
+  stock M4.S.5 4374
+  stock M5.S.5 864
+  stock V0.S.1 578
+  stock V2.M3.AUX.2 109444
+  stock V4.M5.AUX.2 233835
+  stock V5.M6.AUX.2 22837
+  stock V6.M7.AUX.2 22538
+  stock V7.M8.AUX.2 44928
+
+  drc top area around 8 x mcr_part final.gds (metal rules, 322 full tiles, 190 M6 and up): 0 judged markers in 0 rules, 463643 stock markers, 487149 markers in the margins left to their own tiles
+
+The eight partitions were found at the places of the top's DEF. So every
+tile of the top outside the partitions' interiors (the spine, the channels,
+the east column, the die's edges and a band of 4 um across every partition
+edge) ran the flow's metal and via rules with 0 judged markers, and the
+interiors ran M6 and the layers above it. The partition's own whole-die
+check of the same run covers the interiors below M6 (0 judged). The check
+stays a make target of its own: at 87 minutes on 14 processes it would make
+``make signoff`` about three and a half hours long. Rules other than the
+metal and via rules (``RULES=all``) were not run on the top.
 
 Not checked here
 ----------------

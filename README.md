@@ -52,7 +52,7 @@ runs of the testbench named in the row, which that sign-off ran. SS is
 | block | about 191,000 cells, 96 macros | | 190,961 logic cells as sign-off counts them (8 x 20,965 + 23,241), 96 macros |
 | outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, 52.0% at the floorplan | 626 x 312.12 um, channels 9.936 um |
 | mutants caught (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 18 of 20 |
-| DRC markers judged | none | 0 (37 of 182 windows); own whole-die check of the metal and via rules: 0 judged (run 028) | 0 (404 of 2,016 windows); own check outside the partitions: not finished (run 026) |
+| DRC markers judged | none | 0 (37 of 182 windows); own whole-die check of the metal and via rules: 0 judged (run 029) | 0 (404 of 2,016 windows); own check of the metal and via rules outside the partitions' interiors: 0 judged (run 029) |
 | sign-off verdict | SIGNOFF PASS | PASS (29 checks, release bars) | PASS (30 checks, release bars) |
 
 All timing is with extracted parasitics and propagated clocks on the routed
@@ -135,7 +135,10 @@ Closed:
   flow's deck on every 20 um tile of the top that is not inside a
   partition's interior, and the top's own layers above M6 over the
   interiors. It fails on faults in a channel, across a partition's edge and
-  over an interior, and on a layout without the partition (run 026).
+  over an interior, and on a layout without the partition (run 026). On
+  release 1.1's top it found 0 judged markers in 322 full tiles and 190
+  interior tiles (463,643 stock markers), in 87 minutes at 14 processes
+  (run 029).
 - Whole-die DRC of the partition: `scripts/drc_full.py` runs the flow's deck
   over every window of the die in 20 um tiles as processes side by side, and
   fails on every marker outside the stock rule classes. `make signoff` runs
@@ -204,10 +207,10 @@ Open, with the reason each stays:
   buffers added for setup and design in the partition against 2,288 in run
   022, while its placed cell count fell from 28,537 to 24,797 with the hold
   cells.
-- DRC of the top outside the partitions ran on release 1.1's layout only in
-  part: it was started beside the sign-off runs and stopped for them with 28
-  of its 512 tiles done and no summary, so no marker of that layout was
-  judged by it (run 026). It takes about 18 processor-hours.
+- DRC of the top outside the partitions is a make target of its own, run
+  on the release layout after the release run (run 029), not a step of
+  `make signoff`, which it would lengthen by about 90 minutes. It ran the
+  metal and via rules only; every rule but latch-up was not run on the top.
 - The hand-off check of the timing views fails on release 1.1's layout by
   0.8 ps, in run 028 and in the release run: the top's view and its
   database differ by 3.8 ps at `scan_in[18]` at FF, against 3.0 ps
@@ -304,14 +307,14 @@ inputs passed, its log goes to `build/signoff_logs/`, and the run ends with
 one line a level and fails when any step failed. `SIGNOFF_THREADS=N` sets
 sign-off's cores and `SIGNOFF_FLAGS` passes options such as `--release` or
 `--record` (the sign-off command takes them only in separate runs). It
-takes about two and a half hours, most of it in the top's DRC. `make
+takes about two hours (111 minutes in run 029), most of it in the top's sign-off. `make
 checks-selftest` shows each own check failing on its bad input under
 `tests/cases/`. `make check-drc-full-part` checks the whole routed partition
 with the flow's DRC deck in 20 um tiles, `CHECK_DRC_THREADS` at a time: its
 metal and via rules by default, or every rule but latch-up with `RULES=all`
 (run 021). `make check-drc-top-area` runs the same deck on the top outside
-its partitions (run 026); it takes about 18 processor-hours and is not part
-of `make signoff`. `make clock-report` lists the cells that each stage added
+its partitions (runs 026 and 029); it takes about 19 processor-hours (87
+minutes at 14 processes) and is not part of `make signoff`. `make clock-report` lists the cells that each stage added
 and the clock arrival by register group at SS and FF (run 024), and `make
 hold-causes` sorts the endpoints near their hold limit by clock branch (run
 025). `scripts/parasitic_gap.tcl` measures each stage's wire model against
