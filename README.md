@@ -69,10 +69,12 @@ SIGNOFF_FLAGS=--release SIGNOFF_THREADS=12` on a clean clone with an empty
 pending (`mcr_part` 29 checks, `mcr_top` 30 checks, the record check
 included), flat timing met in both modes at SS and FF, every own check and
 the partition's whole-die DRC passing and the hand-off written, in 111
-minutes. The run ended with exit status 2, because the hand-off check of the
-timing views fails on one port by 0.8 ps (open below). The release designs the clock distribution from
-the floorplan and meets hold at its cause (design plan, section Clock
-distribution; runs 024 to 027).
+minutes. The run ended with exit status 2, because the hand-off check of
+the timing views fails on one port by 0.8 ps (open below). On the same
+build, `make check-drc-top-area` then found 0 judged markers over the top
+outside the partitions' interiors. The release designs the clock
+distribution from the floorplan and meets hold at its cause (design plan,
+section Clock distribution; runs 024 to 027).
 
 Changes since release 1.0 (commit 38d847f, run 016):
 
@@ -196,8 +198,8 @@ Open, with the reason each stays:
   fence near the pins was not tried. The ingress inputs trade setup at SS
   against hold at FF at about 2.5 to 1 through delay cells, and flat timing's
   mean sits after the top's at SS, because a tap's delay grows from FF to SS
-  more than the partitions' shortfall. The misses are listed here and in run
-  028 and not in `signoff/pending`, since the release bars allow nothing
+  more than the partitions' shortfall. The misses are listed here and in runs
+  028 and 029 and not in `signoff/pending`, since the release bars allow nothing
   pending and sign-off's own limits are met.
 - Two clock budgets of the design plan are exceeded: the top registers'
   skew at SS (1st to 99th percentile) is 37.1 ps against 35 ps, and at SS
