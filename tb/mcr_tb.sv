@@ -851,10 +851,11 @@ module mcr_tb;
     $display("FIGURE copy_rate %0.3f", copy_rate());
   endtask
 
-  // one 16-copy list in every sixteen descriptors
+  // one 16-copy list followed by 15 1-copy lists, then by 30, 40, 56 and 80
   task automatic test_mix();
     int nodes[$];
     int ports[$];
+    int short_lists[4];
     real rate;
 
     bench.node_range(100, 16, 1, nodes);
@@ -882,6 +883,26 @@ module mcr_tb;
     $display("FIGURE copy_rate_mix %0.3f", rate);
     if (rate < 0.9) begin
       bench.fail($sformatf("copy rate %0.3f with one 16-copy list in sixteen, under 0.9", rate));
+    end
+
+    // more short walks behind each long one
+    short_lists = '{30, 40, 56, 80};
+    foreach (short_lists[m]) begin
+      clear_rate();
+      rate_watch = 1'b1;
+      for (int round = 0; round < 8; round++) begin
+        send(bench.fresh_multicast(MIX_GROUP));
+        for (int j = 0; j < short_lists[m]; j++) begin
+          send(bench.fresh_multicast(MIX_GROUP + 1 + j % 15));
+        end
+      end
+      wait_drain(20000);
+      rate_watch = 1'b0;
+      rate = copy_rate();
+      $display("copy rate %0.3f with one 16-copy list and %0d 1-copy lists", rate, short_lists[m]);
+      if (rate < 0.9) begin
+        bench.fail($sformatf("copy rate %0.3f with one 16-copy list and %0d 1-copy lists, under 0.9", rate, short_lists[m]));
+      end
     end
   endtask
 
