@@ -395,8 +395,10 @@ sees the reset end. The block sends its first ``ing_credit`` 8 cycles after
 it sees the reset end. Both weights of every link are 0 after a core reset,
 which alternates single unicast and multicast copies until software writes
 them. After a core reset CORE_STATUS bit 0 is set and the weights and parity
-counts are back at their reset values. Software rewrites the weights and then
-clears the bit by writing 1. Table contents survive a core reset, but a table
+counts are back at their reset values. Software first clears the bit by
+writing 1, then rewrites the weights, then reads the bit and starts again
+while it is set. Clearing the bit last would hide a core reset that fell
+during the rewrite. Table contents survive a core reset, but a table
 operation in flight at the reset may or may not have taken effect and is
 repeated.
 

@@ -177,10 +177,13 @@ them the link alternates single unicast and multicast copies, and traffic
 flows from the reset on.
 
 Multicast throughput: with lists of 1 to 16 copies per partition, nodes
-spread across the four banks, one descriptor offered each cycle and no
+spread across the four banks so that the node reads of the workload, short
+lists included, fall evenly on them, one descriptor offered each cycle and no
 egress back-pressure, each partition sends at least 0.9 copies per cycle on
 average. This holds for any mix of such lists, for example one 16-copy list
-followed by fifteen 1-copy lists, over and over. Longer lists run at a lower
+followed by fifteen 1-copy lists, over and over. Where the partitions' lists
+differ, the partition with the most copies per descriptor sets the pace and
+reaches this rate, and the others send fewer. Longer lists run at a lower
 rate, set by the reorder ring, which holds max(64, 4 x WALK_CONTEXTS) copies
 per partition.
 
@@ -244,9 +247,8 @@ ports of the block, since every access is answered alike.
 
 Registers marked hclk answer with no wait state. Registers marked core live in
 the core_clk domain: the slave passes the access to the core by a request and
-acknowledge handshake and inserts wait states until it completes, 5 to 12
-hclk cycles, more when the previous core access is still finishing its
-handshake.
+acknowledge handshake and inserts 5 to 12 wait states until it completes,
+more when the previous core access is still finishing its handshake.
 
 Register map
 
@@ -300,7 +302,20 @@ descriptor, and every node that its lists reach.
 For group operations TBL_ADDR[9] is ignored.
 
 A descriptor's walk has ended once its last copy has left the partition, or
-once the partition dropped it (count 0) or ended it on a bad node.
+once the partition dropped it (count 0). A walk ended on a bad node has ended
+once its copies before the bad node have left the partition.
+
+At the partition's ports (section Partition ports), a descriptor sampled on
+``desc_valid`` at least 18 cycles before the fence's ``prog_valid`` is always
+looked up before the fence. Its lookup completes 5 cycles after
+``desc_valid``, or up to 17 cycles later when it waits behind the other 15
+entries of the intake queue and for the at most two group operations (1 or
+3) that can start meanwhile, each of which takes the group table for one
+cycle. The fence takes its mark from the lookups completed 4 cycles after
+its ``prog_valid``, which gives the 18 cycles (5 + 17 - 4). Whether the
+fence also waits for a descriptor sampled later is free. Every descriptor
+that read a group word before a group write is looked up before a fence
+whose ``prog_valid`` follows that write's ``prog_done``.
 
 Requests that meet on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,12 +365,14 @@ A reset of the core alone (``core_rst_n`` low, ``hresetn`` high):
   have returned to their reset values.
 - leaves the hclk registers (TBL_ADDR, TBL_WDATA_LO and TBL_WDATA_HI) as
   they are.
-- A core-register access that is waiting for the core when the slave sees the
-  core enter reset ends with ERROR. The slave sees core_rst_n through a
-  synchronizer, two to three hclk cycles late. A core-register access that
-  starts while the slave sees the core in reset waits until the reset has
-  ended and then completes normally. An access in the first cycle after the
-  reset therefore waits for the handshake and completes with OKAY.
+- A core-register access whose acknowledge the slave has not seen when it
+  sees the core enter reset ends with ERROR. One acknowledged before ends
+  with OKAY, although the reset may have undone its write. The slave sees
+  core_rst_n through a synchronizer, two to three hclk cycles late. A
+  core-register access that starts while the slave sees the core in reset
+  waits until the reset has ended and then completes normally. An access in
+  the first cycle after the reset therefore waits for the handshake and
+  completes with OKAY.
 
 A reset of hclk alone (``hresetn`` low, ``core_rst_n`` high):
 
@@ -406,16 +423,23 @@ scan_in        in     2      scan chain inputs
 scan_out       out    2      scan chain outputs
 =============  =====  =====  =========================================================
 
-Credits: the partition announces its 16 intake entries after ``core_rst_n``
-with 16 ``desc_credit`` pulses, starting within 4 cycles, and the top announces the 8 entries of the
-partition's copy buffer with 8 ``copy_credit`` pulses. Each side then returns
-one pulse per freed entry. The top sends its first ``copy_credit`` at least 4
-cycles after it releases the partition's ``core_rst_n``. ``copy_valid`` is asserted only while the
-partition holds a copy credit.
+Credits: the partition announces its 16 intake entries with ``desc_credit``
+pulses in the 16 cycles after the second rising edge at which it sees
+``core_rst_n`` high, and the top announces the 8 entries of the partition's
+copy buffer with 8 ``copy_credit`` pulses. Each side then returns one pulse
+per freed entry. The top sends its first ``copy_credit`` at least 4 cycles
+after it releases the partition's ``core_rst_n``. ``copy_valid`` is asserted
+only while the partition holds a copy credit.
 
 ``prog_valid`` is given only while no operation is in progress, that is
-after the ``prog_done`` of the previous one. Unknown operation codes (5 to 7)
-are never sent. A descriptor with a count of 0 in this partition frees its
-intake entry, in queue order, and sends nothing. Bad nodes read in the same
-cycle by different banks give pulses in consecutive cycles. A node read by
-table operation 2 returns the word as stored and gives no pulse.
+after the ``prog_done`` of the previous one. ``prog_op``, ``prog_addr`` and
+``prog_wdata`` are sampled with ``prog_valid`` and need not be held after
+it. Unknown operation codes (5 to 7) are never sent. A descriptor with a
+count of 0 in this partition frees its intake entry, in queue order, and
+sends nothing. Bad nodes read in the same cycle by different banks give
+pulses in consecutive cycles. A node read by table operation 2 returns the
+word as stored and gives no pulse.
+
+From the second rising edge at which ``core_rst_n`` is seen low until the
+reset ends, ``desc_credit``, ``copy_valid``, ``prog_done`` and ``err_parity``
+are 0.

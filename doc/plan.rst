@@ -229,10 +229,19 @@ first synthesis run.
      - first synthesis
    * - 20
      - 22,380
-     - first synthesis, chosen
+     - first synthesis
    * - 24
      - 25,881
      - first synthesis
+   * - 20
+     - 22,343
+     - with 32 walk records
+   * - 18
+     - 20,725
+     - with 32 walk records
+   * - 18
+     - 20,981
+     - with 40 walk records, in use
 
 Reorder ring and copy rate
 --------------------------
@@ -527,12 +536,14 @@ Both resets are active low and synchronous. ``core_rst_n`` is registered at
 its pin and once more before it reaches the top's logic, and through a
 register above each partition column before it reaches the partitions. This
 spreads its fanout, every core_clk flop of the block, over two stages, and
-is possible because the reset is held for at least 16 cycles. The port
-registers that face the link partners (``ing_credit``, ``egr_valid`` and the
-egress credit counters) take ``core_rst_n`` straight from the pin. Through
-the registered copy they would send a credit or a copy in the first cycles
-of a reset. After the reset the top holds back the partitions' copy credits
-for a few cycles, so that they arrive after the partitions have left reset.
+is possible because the reset is held for at least 16 cycles. Two outputs
+that face the link partners take ``core_rst_n`` straight from the pin: the
+egress register clears ``egr_valid`` with it, and ``ing_credit`` is held low
+through its enable. Through the registered copy they would send a credit or
+a copy in the first cycles of a reset. The egress credit counters are reset
+by the second stage, like the rest of the top. After the reset the top holds
+back the partitions' copy credits for a few cycles, so that they arrive
+after the partitions have left reset.
 
 A reset of the core alone clears every core_clk register, including queues,
 walks, credits, weights and parity counts, and sets the sticky core-reset bit
