@@ -173,9 +173,9 @@ other three.
        partition sent about 0.8 copies per cycle against the 0.9 required.
      - high
      - Fixed. A context is freed once its last node has been read, and a
-       FIFO of 40 walk records keeps each walk's handle, traffic class and
-       last slot until its copies have left. ``WALK_CONTEXTS`` went from 20
-       to 18 to keep the frozen outline at 52%.
+       FIFO of walk records, one for each ring slot, keeps each walk's
+       handle, traffic class and last slot until its copies have left.
+       ``WALK_CONTEXTS`` is 18 (design plan, section Walk contexts).
      - ``+test=mix``, ``+test=workload``
 
 The clock distribution of release 1.1 (design plan, section Clock

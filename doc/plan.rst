@@ -182,8 +182,8 @@ other choice, because it also sets the ring. A context holds the walk's node
 and ring slot, and is free again in the cycle after the last node of its
 walk has been read at H3 (or a bad node has ended it). The walk's handle,
 traffic class and last ring slot wait in a walk record until the last copy
-has left the partition. Records are a FIFO of 40 entries, taken at dispatch
-and freed in descriptor order.
+has left the partition. Records are a FIFO with one entry for each ring slot
+(72), taken at dispatch and freed in descriptor order.
 
 Holding the whole context until the last copy has left, as first built, cut
 the copy rate for mixed list lengths. With one 16-copy list followed by
@@ -192,11 +192,20 @@ the long list, and the next long list can start only when a context frees.
 At 20 contexts a cycle model of dispatch, hops and ring
 (scripts/walk_rate.py, which leaves out bank conflicts) gave 0.81 copies per
 cycle. With the record FIFO the same model gives 0.95 at 32 records, 0.90 at
-28 and 0.85 at 24. The model leaves out lookup and bank delays, and the
-testbench's mix run reached only 0.879 at 32 records and 1.000 at 40, so the
-FIFO has 40 records. Between lookup and the end of their walks there can be
-16 descriptors in the intake queue, one in the dispatch register and one for
-each record, and the fence counts them in 6 bits, so at most 46 records fit.
+28 and 0.85 at 24 for this mix.
+
+Records are freed in descriptor order, so a long walk keeps the records of
+every walk behind it until its own last copy has left, and the 1-copy walks
+behind a 16-copy walk take a record each cycle while it reads its nodes.
+Every walk holds at least one ring slot from dispatch until its record is
+freed, so with one record for each slot the records never stop a walk that
+the ring has room for, and the ring alone sets the bound (section Reorder
+ring and copy rate). The cycle model gives 1.000 for one list of 4, 8, 12
+or 16 copies followed by up to 100 1-copy lists at 18 contexts with 72
+records, and 0.848 with 40 records. Between
+lookup and the end of their walks there can be 16 descriptors in the intake
+queue, one in the dispatch register and one for each record, 89 at 18
+contexts and 113 at 24, so the fence counts them in 7 bits.
 
 A walk of n copies holds its context for 4n cycles. At 0.9 copies per cycle,
 walks of n copies start every n / 0.9 cycles, so 3.6 contexts are in use on
@@ -210,9 +219,10 @@ estimate, and 20 came nearest the 22,000-cell estimate. With 32 walk
 records added, 20 contexts gave 22,343 cells and 53.1% utilization in the
 frozen outline, over the 52% target, and 18 contexts gave 20,725 cells and
 51.3%. ``WALK_CONTEXTS`` is therefore 18, and the ring has 72 slots. With
-the 40 records the partition has 20,981 cells and fills the frozen outline
-to 52.0% at the floorplan. The first counts are recorded in runs/ as the
-first synthesis run.
+one record for each of the 72 slots the partition has 22,945 cells and fills
+the frozen outline to 54.8% at the floorplan, above the 52% at which the
+outline was made. The first counts are recorded in runs/ as the first
+synthesis run.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +250,11 @@ first synthesis run.
      - 20,725
      - with 32 walk records
    * - 18
-     - 20,981
-     - with 40 walk records, in use
+     - 20,969
+     - with 40 walk records
+   * - 18
+     - 22,945
+     - with 72 walk records, in use
 
 Reorder ring and copy rate
 --------------------------
@@ -259,6 +272,15 @@ list length. They hold up to 3.6n slots, which is 3.6 slots per copy of the
 list. A 64-slot ring therefore holds the rate for lists of up to 16 copies
 (3.6 x 16 = 57.6 slots), which is why the sustained workload uses lists of
 1 to 16 copies per partition with nodes spread over the banks.
+
+Mixed lengths need more slots. The k-th copy of a 16-copy walk is read about
+5 + 4k cycles after dispatch, so the ring sends one copy a cycle through the
+walk only if it reaches the walk's first copy at least 50 cycles after the
+dispatch. About 50 copies of earlier walks must therefore be waiting when a
+16-copy walk starts, and with its own 16 the ring holds about 66 of its 72
+slots, and up to 51 records, when one 16-copy list follows many 1-copy
+lists. The testbench's mix run sends one 16-copy list followed by 15, 30,
+40, 56 and 80 1-copy lists and reaches 1.000 copies per cycle for each.
 
 Longer lists are limited by the ring. With R slots, R / n walks fit, and each
 delivers n copies in 4n cycles, so the rate falls to about R / (4n) copies
@@ -609,7 +631,7 @@ above them, with the two macros of a bank adjacent. The columns are flush
 with the west and east core edges, the west column at MY and the east column
 at R0, so the macro pins face inward.
 
-The partition's core is filled to 52% by cells and macros at the floorplan.
+The partition's core was sized for 52% of cells and macros at the floorplan.
 At a width of 110 um the outline is 110 x 132 = 14,520 um², of which 52% is
 7,550 um². The macros take 12 x 16.72 x 21.6 = 4,334 um², which leaves about
 3,200 um² for cells, about 0.15 um² for each of the 22,000 estimated cells.
@@ -619,6 +641,8 @@ freeze. The partition netlist at 20 contexts holds 21,303 cells of 3,627 um²
 the fixed core height of 129.6 um that is a core 118.37 um wide, and with
 2.16 um margins a die of 122.688 by 133.92 um. Between the macro columns,
 118.37 - 2 x 16.72 = 84.9 um remain for logic. All partition ports lie on its south edge, which faces the spine.
+The walk records added after the freeze fill the core to 54.8% (section RTL
+freeze).
 
 The top was planned at about 580 by 310 um (1.9:1) for 110 um partitions.
 Its height is two partition rows and the spine, 2 x 133.92 + 40 = 307.8 um,
@@ -774,7 +798,7 @@ within its ceiling.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 17e34bb, the last change under ``rtl/``. The
+The RTL was frozen at commit 17e34bb. The
 partition outline is frozen with it and typed into the partition's flow
 settings: a die of 122.688 by 133.92 um and a core of 118.368 by 130.14 um
 at (2.16, 2.16). The core width is the one that 52% utilization of the frozen
@@ -783,13 +807,15 @@ to whole sites). The core height is six macros and five gaps of 0.096 um
 between them, rounded up to whole rows. A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
-Three changes followed the freeze, each for a finding of the second review
-(design review R12 and R14) and its failing testbench run: walk contexts
-that free at the last node with a FIFO of walk records (commit 0743fc6),
-the wait before the first ``ing_credit`` (commit 62888fc), and 40 walk
-records with 18 contexts (commit 321c394), the last change under ``rtl/``.
-The outline was kept, and the partition fills it to 52.0% at the floorplan
-with 20,981 synthesized cells.
+Four changes followed the freeze, each for a failing testbench run. Three
+answer findings of the second review (design review R12 and R14): walk
+contexts that free at the last node with a FIFO of walk records (commit
+0743fc6), the wait before the first ``ing_credit`` (commit 62888fc), and 40
+walk records with 18 contexts (commit 321c394). The fourth gives the FIFO one
+record for each ring slot and the fence count 7 bits, for the mix run's
+16-copy list followed by 40 or more 1-copy lists (section Walk contexts), and
+is the last change under ``rtl/``. The outline was kept, and the partition
+fills it to 54.8% at the floorplan with 22,945 synthesized cells.
 
 Checks of the targets
 ---------------------

@@ -34,8 +34,11 @@ module mcr_part #(
   localparam int RING_SLOTS = (4 * WALK_CONTEXTS > 64) ? 4 * WALK_CONTEXTS : 64;
   localparam int SLOT_BITS = $clog2(RING_SLOTS);
   localparam int CONTEXT_BITS = $clog2(WALK_CONTEXTS);
-  localparam int WALK_RECORDS = 40;
-  localparam int FENCE_BITS = 6;
+  // a record for every ring slot, so that records never stop a walk that the ring has
+  // room for. The fence counts the walks between lookup and retirement, at most 16 in
+  // the intake queue, one in dispatch and one a record, so 113 at 24 contexts
+  localparam int WALK_RECORDS = RING_SLOTS;
+  localparam int FENCE_BITS = 7;
   localparam int SLOT_GROUPS = 1 << (SLOT_BITS - 3);
   localparam int PENDING_BITS = $clog2(WALK_CONTEXTS + 8);
 

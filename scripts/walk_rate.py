@@ -48,11 +48,17 @@ def main():
         "63 copies": [63],
     }
     # records equal to contexts model a context held until its last copy has left
-    sizes = [(20, 20, 80), (20, 24, 80), (20, 28, 80), (20, 32, 80), (18, 32, 72), (16, 32, 64)]
-    print("contexts records slots  " + "  ".join(f"{name:>17}" for name in mixes))
+    sizes = [(20, 20, 80), (20, 32, 80), (18, 32, 72), (18, 40, 72), (18, 64, 72), (18, 72, 72),
+             (12, 64, 64), (24, 96, 96)]
+    print("contexts records slots  " + "  ".join(f"{name:>17}" for name in mixes) + "  lowest, n + N x 1")
     for contexts, records, slots in sizes:
         rates = [copy_rate(contexts, records, slots, lists) for lists in mixes.values()]
-        print(f"{contexts:8} {records:7} {slots:5}  " + "  ".join(f"{rate:17.3f}" for rate in rates))
+
+        # one n-copy list followed by N 1-copy lists, for n up to 16 and N up to 100
+        lowest = min((copy_rate(contexts, records, slots, [n] + [1] * short, cycles=6000), n, short)
+                     for n in (4, 8, 12, 16) for short in range(0, 101, 2))
+        print(f"{contexts:8} {records:7} {slots:5}  " + "  ".join(f"{rate:17.3f}" for rate in rates)
+              + f"  {lowest[0]:.3f} at {lowest[1]} + {lowest[2]} x 1")
 
 
 if __name__ == "__main__":
