@@ -30,13 +30,17 @@ close $config
 result [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M6"}] \
   "signal layers M2 to M6 in the flow settings"
 
-# utilization at the floorplan, from the area recorded when the outline was made
+# utilization at the floorplan, from the area recorded when the outline was made;
+# a frozen core is held to the figure of the netlist that last changed after the freeze
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set recorded [odb::dbDoubleProperty_find $block floorplan_cell_area]
-set target [[odb::dbDoubleProperty_find $block floorplan_utilization] getValue]
+set outline_target [[odb::dbDoubleProperty_find $block floorplan_utilization] getValue]
+set target [dict get [dict merge [dict create PART_FLOORPLAN_UTILIZATION $outline_target] $settings] \
+  PART_FLOORPLAN_UTILIZATION]
 set floorplan [expr {[$recorded getValue] / $core_area}]
 result [expr {abs($floorplan - $target) < 0.01}] \
-  [format "utilization at the floorplan %.1f%% (target %.0f%%)" [expr {100 * $floorplan}] [expr {100 * $target}]]
+  [format "utilization at the floorplan %.1f%% (target %.1f%%, outline made at %.0f%%)" \
+    [expr {100 * $floorplan}] [expr {100 * $target}] [expr {100 * $outline_target}]]
 
 # cells now, and their threshold shares
 set area 0.0

@@ -25,6 +25,9 @@ export PART_UTILIZATION = 0.52
 # core width frozen at RTL freeze (52% of the frozen netlist's cells and
 # macros); the floorplan check flags a netlist that no longer fits it
 export PART_CORE_WIDTH = 118.368
+# the walk records added after the freeze fill the frozen core to 54.8% at the
+# floorplan, and the floorplan check holds the netlist to that figure
+export PART_FLOORPLAN_UTILIZATION = 0.548
 export PRE_FLOORPLAN_TCL = $(part_dir)/outline.tcl
 export FOOTPRINT_TCL = $(part_dir)/pins.tcl
 export POST_FLOORPLAN_TCL = $(project)/flow/common/scan_swap.tcl
