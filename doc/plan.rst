@@ -201,8 +201,8 @@ Every walk holds at least one ring slot from dispatch until its record is
 freed, so with one record for each slot the records never stop a walk that
 the ring has room for, and the ring alone sets the bound (section Reorder
 ring and copy rate). The cycle model gives 1.000 for one list of 4, 8, 12
-or 16 copies followed by up to 100 1-copy lists at 18 contexts with 72
-records, and 0.848 with 40 records. Between
+or 16 copies followed by 0 to 100 1-copy lists at 18 contexts with 72
+records, and 0.847 with 40 records, at 39 1-copy lists. Between
 lookup and the end of their walks there can be 16 descriptors in the intake
 queue, one in the dispatch register and one for each record, 89 at 18
 contexts and 113 at 24, so the fence counts them in 7 bits.

@@ -56,7 +56,7 @@ def main():
 
         # one n-copy list followed by N 1-copy lists, for n up to 16 and N up to 100
         lowest = min((copy_rate(contexts, records, slots, [n] + [1] * short, cycles=6000), n, short)
-                     for n in (4, 8, 12, 16) for short in range(0, 101, 2))
+                     for n in (4, 8, 12, 16) for short in range(101))
         print(f"{contexts:8} {records:7} {slots:5}  " + "  ".join(f"{rate:17.3f}" for rate in rates)
               + f"  {lowest[0]:.3f} at {lowest[1]} + {lowest[2]} x 1")
 
