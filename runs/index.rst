@@ -308,3 +308,12 @@ each run that decided something is linked in the first column.
      - 10 edges of 1 track each (top)
      - 0 judged
      - 4,559 / 6,406
+   * - `030-record <030-record.rst>`_
+     - both
+     - walk records for every ring slot; both levels rebuilt and signed off with recorded figures, clean clone
+     - +112.1 / +63.3
+     - 0
+     - +16.1 / +9.1 (FF)
+     - 2 edges of 1 track each at each level
+     - 0 judged
+     - 5,174 / 6,412

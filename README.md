@@ -14,7 +14,7 @@ hardened copies of one partition (`mcr_part`).
 
 ![placed top level](doc/images/mcr_top.png)
 
-The picture shows the routed top level of release 1.1 (`make mcr_top-final`,
+The picture shows the routed top level of run 030 (`make mcr_top-final`,
 drawn by `scripts/readme_picture.tcl`): two rows of four partitions around the spine,
 which carries the broadcast and the copy returns, ingress on the west edge,
 egress links on the east edge and the AHB port on the south edge, with the
@@ -23,42 +23,68 @@ egress logic at the east end.
 Targets and results
 -------------------
 
-Every figure comes from run 029, the release run of release 1.1: `make
-signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=12` on a clean clone of
-commit 817f747 with an empty `build/` ([runs/029-release.rst](runs/029-release.rst)).
-Its sign-off figures equal those that run 028 recorded in `runs/signoff.csv`
-(sign-off's record check, both levels). Later commits change only documents
-and `runs/`. Hold cells and clock figures come from `make clock-report` on
-the same build. Bench figures come from the
-runs of the testbench named in the row, which that sign-off ran. SS is
-0.63 V and 100 C, FF 0.77 V and 0 C.
+Every figure comes from run 030, which rebuilt both levels after the walk
+record change and signed them off with recorded figures: `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12` on a clean clone of commit
+8e50c8a with an empty `build/` ([runs/030-record.rst](runs/030-record.rst)).
+It wrote `runs/signoff.csv`. Later commits change only documents and
+`runs/`. Hold cells and clock figures come from `make clock-report` on the
+same build. Bench figures come from the runs of the testbench named in the
+row, which that sign-off ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 
 | target | limit | partition (`mcr_part`) | top (`mcr_top`) |
 |---|---|---|---|
-| setup, core_clk, func, SS, 5% OCV | met; release 1.1: +45 ps at the top | +84.3 ps | +57.5 ps |
-| setup, shift mode (100 MHz), SS | met | +3.655 ns | +1.843 ns |
-| hold, SS and FF | met; release 1.1: +10 ps at each level | +40.5 ps SS, +17.8 ps FF | +46.4 ps SS, +19.8 ps FF |
-| flat timing, both levels | met; release 1.1: +40 ps setup, +5 ps hold | | setup +37.6 ps SS, hold +4.1 ps FF, in both modes |
-| cells added for hold, all stages | release 1.1: half of 5,194 (partition), 3,000 (top) | 827 | 1,636 |
-| SLVT share of cells | at most 35% | 2.0% of 24,797 placed cells | 0% of 31,456 |
-| static IR drop | 0.8% partition, 2.2% top | 0.21% | 1.95% |
+| setup, core_clk, func, SS, 5% OCV | met; release 1.1: +45 ps at the top | +112.1 ps | +63.3 ps |
+| setup, shift mode (100 MHz), SS | met | +3.668 ns | +1.838 ns |
+| hold, SS and FF | met; release 1.1: +10 ps at each level | +42.8 ps SS, +16.1 ps FF | +41.8 ps SS, +9.1 ps FF (missed by 0.9 ps) |
+| flat timing, both levels | met; release 1.1: +40 ps setup, +5 ps hold | | setup +50.8 ps SS, hold +4.985 ps FF (missed by 0.015 ps), in both modes |
+| cells added for hold, all stages | release 1.1: half of 5,194 (partition), 3,000 (top) | 784 | 1,095 |
+| SLVT share of cells | at most 35% | 8.8% of 28,877 placed cells | 0% of 32,009 |
+| static IR drop | 0.8% partition, 2.2% top | 0.21% | 1.98% |
 | hop latency, uncontended | at most 4 cycles | 4 cycles (bench run `hop`) | same run |
 | copy rate, sustained workload | at least 0.9 copies per cycle per partition | 0.998 (bench run `workload`) | same run |
-| copy rate, one 16-copy list in every 16 | at least 0.9 | 1.000 (bench run `mix`) | same run |
+| copy rate, one 16-copy list followed by 15, 30, 40, 56 or 80 1-copy lists | at least 0.9 | 1.000 for each (bench run `mix`) | same run |
 | copy rate, walks confined to one bank | 1 copy per cycle from four walks on | 1.000 (bench run `banks`, run 012) | same run |
 | copy rate, 24- and 63-copy lists | reported | 0.72 and 0.288 (bench run `long`) | same run |
 | 256x64 instances | none | none in netlist, DEF and GDS | none in netlist, DEF and GDS |
-| synthesized cells | at most 44,000 / 30,000 | 20,969 | 23,245 of its own |
-| block | about 191,000 cells, 96 macros | | 190,961 logic cells as sign-off counts them (8 x 20,965 + 23,241), 96 macros |
-| outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, 52.0% at the floorplan | 626 x 312.12 um, channels 9.936 um |
+| synthesized cells | at most 44,000 / 30,000 | 22,945 | 23,898 of its own |
+| block | about 191,000 cells, 96 macros | | 207,422 logic cells as sign-off counts them (8 x 22,941 + 23,894), 96 macros |
+| outline | 52% at the start, top about 2:1 | 122.688 x 133.92 um, made at 52% and frozen; 54.8% at the floorplan with the walk records added after the freeze | 626 x 312.12 um, channels 9.936 um |
 | mutants caught (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 18 of 20 |
-| DRC markers judged | none | 0 (37 of 182 windows); own whole-die check of the metal and via rules: 0 judged (run 029) | 0 (404 of 2,016 windows); own check of the metal and via rules outside the partitions' interiors: 0 judged (run 029) |
-| sign-off verdict | SIGNOFF PASS | PASS (29 checks, release bars) | PASS (30 checks, release bars) |
+| DRC markers judged | none | 0 (37 of 182 windows); own whole-die check of the metal and via rules: 0 judged | 0 (404 of 2,016 windows); own check of the metal and via rules outside the partitions' interiors: 0 judged |
+| sign-off verdict | SIGNOFF PASS | PASS (28 checks, with `--record`) | PASS (29 checks, with `--record`) |
 
 All timing is with extracted parasitics and propagated clocks on the routed
 databases. The macro has a typical-only view, so its timing and power, and
-the IR figures, are estimates. Two targets of this release are missed and
-listed under Release 1.1: hold and setup in flat timing.
+the IR figures, are estimates. Two targets of release 1.1 are missed on this
+layout and listed under Open: the top's hold at FF and hold in flat timing.
+
+Walk records
+------------
+
+The partition's walk record FIFO has one record for each ring slot (72, from
+40), and the fence counts walks in 7 bits (from 6). With 40 records the
+testbench's `mix` run fell to 0.778 copies per cycle at both levels when one
+16-copy list was followed by 40 1-copy lists, because the short walks behind
+the long one took every record and stopped dispatch (design plan, section
+Walk contexts). The change adds 1,976 synthesized cells to each partition,
+which now fills its frozen outline to 54.8% at the floorplan. Both levels
+were laid out again and signed off with recorded figures (run 030). This is
+the last change under `rtl/`. No release run has been made of it, and the
+hand-off and the integration notes describe release 1.1.
+
+| figure | partition, release 1.1 | partition, run 030 | top, release 1.1 | top, run 030 |
+|---|---|---|---|---|
+| copy rate, one 16-copy list and 40 / 56 / 80 1-copy lists | 0.778 / 0.818 / 0.857 | 1.000 / 1.000 / 1.000 | same | same |
+| synthesized cells | 20,969 | 22,945 | 23,245 | 23,898 |
+| utilization at the floorplan | 52.0% | 54.8% | | |
+| placed cells (sign-off's count) | 24,797 | 28,877 | 31,456 | 32,009 |
+| cell area | 4,559 um² | 5,174 um² | 6,406 um² | 6,412 um² |
+| cells added for hold | 827 | 784 | 1,636 | 1,095 |
+| power | 23.31 mW | 23.57 mW | 192.60 mW | 194.75 mW |
+| setup at SS / hold at FF, sign-off | +84.3 / +17.8 ps | +112.1 / +16.1 ps | +57.5 / +19.8 ps | +63.3 / +9.1 ps |
+| flat setup at SS / hold at FF | | | +37.6 / +4.1 ps | +50.8 / +4.985 ps |
+| core_clk skew of the top's registers at SS, 1st to 99th percentile | | | 37.1 ps | 20.8 ps |
 
 Release 1.1
 -----------
@@ -111,8 +137,18 @@ Before and after, from sign-off's figures (power on the workload run) of runs
 | setup at SS / hold at FF, sign-off | +61.3 / +20.6 ps | +84.3 / +17.8 ps | +26.4 / +21.8 ps | +57.5 ps / +19.8 ps |
 | flat setup at SS / hold at FF | | | +21.8 / +19.9 ps | +37.6 / +4.1 ps |
 
+Status
+------
+
 Closed:
 
+- The copy rate with mixed list lengths holds when many short lists follow
+  a long one: with a walk record for each ring slot the `mix` run gives
+  1.000 copies per cycle at both levels for one 16-copy list followed by
+  15, 30, 40, 56 or 80 1-copy lists (0.778 to 0.857 before). Both levels
+  were rebuilt and signed off with recorded figures, flat timing met in both
+  modes, every own check and the partition's whole-die DRC passing (run 030,
+  commit 8e50c8a).
 - Both levels of release 1.1 were signed off by one uninterrupted `make
   signoff` from a clean clone with the release bars (run 029, commit
   817f747), every figure equal to those recorded in `runs/signoff.csv` by
@@ -121,10 +157,12 @@ Closed:
   38d847f) was the last such run before.
 - Hold is met at its cause. Chain neighbours share a clock leaf, the margins
   follow the measured gaps, and the delay cells are free wherever hold is
-  repaired: the top adds 1,636 hold cells in all stages (15,556 in run 022,
-  target at most 3,000) and the partition 827 (5,194, target at most 2,597).
-- The top's setup at SS is back to +57.5 ps in sign-off (+26.4 ps in run
-  022, target +45 ps).
+  repaired: the top adds 1,095 hold cells in all stages in run 030 (1,636 in
+  release 1.1, 15,556 in run 022, target at most 3,000) and the partition 784
+  (827 and 5,194, target at most 2,597).
+- The top's setup at SS is +63.3 ps in sign-off in run 030 (+57.5 ps in
+  release 1.1, +26.4 ps in run 022, target +45 ps), and flat setup at SS
+  +50.8 ps (+37.6 ps in release 1.1, target +40 ps).
 - The routed repair's cell list is decided: the hold delay cells are free at
   every stage that repairs hold and barred at placement, with the reason in
   the flow's settings (`flow/common/cells.mk`) and the design plan.
@@ -140,11 +178,12 @@ Closed:
   over an interior, and on a layout without the partition (run 026). On
   release 1.1's top it found 0 judged markers in 322 full tiles and 190
   interior tiles (463,643 stock markers), in 87 minutes at 14 processes
-  (run 029).
+  (run 029), and on run 030's top 0 judged markers in the same tiles
+  (470,112 stock markers), in 83 minutes at 13 processes.
 - Whole-die DRC of the partition: `scripts/drc_full.py` runs the flow's deck
   over every window of the die in 20 um tiles as processes side by side, and
   fails on every marker outside the stock rule classes. `make signoff` runs
-  its metal and via rules (0 judged markers on release 1.1's layout), and every rule but
+  its metal and via rules (0 judged markers on run 030's layout), and every rule but
   latch-up ran over run 022's partition with 0 judged markers (run 021).
   It fails on its bad input, two M2 wires across a tile edge.
 - Mutant survivors of the seed draws have tests where a port can show the
@@ -180,48 +219,55 @@ Closed:
   were fixed before this release (walk records, the first `ing_credit` 8
   cycles after reset).
 - RTL freeze was declared at commit 17e34bb with the partition outline (die
-  122.688 x 133.92 um, core 118.368 x 130.14 um at (2.16, 2.16)). Three RTL
-  changes followed for the review findings R12 and R14, the last at commit
-  321c394, and none since.
+  122.688 x 133.92 um, core 118.368 x 130.14 um at (2.16, 2.16)). Four RTL
+  changes followed, three for the review findings R12 and R14 and the last,
+  at commit 6a75e39, for the `mix` run's many short lists behind a long one
+  (walk records), and none since.
 
 
 Open, with the reason each stays:
 
-- Two targets of this release are missed, each after the trials of run 027.
-  Flat timing reads hold at FF +4.1 ps (target +5) on the bus reset's port to
-  port path to `ahb_hresp`, and setup at SS +37.6 ps (target +40) on the
-  ingress inputs, where sign-off at the top alone reads +19.8 ps and
-  +57.5 ps. The bus reset's paths start and end at
+- Two targets of release 1.1 are missed on run 030's layout. The top's hold
+  at FF reads +9.1 ps in sign-off (target +10) on a register-to-register
+  path in the unicast queue (`u_unicast.middle_copy[60]` to
+  `u_unicast.copy[60]`), where the routed repair added no hold cells; the
+  path was not analysed further. Flat timing reads hold at FF +4.985 ps
+  (target +5, printed as +5.0 by its verdict) on the bus reset's port to
+  port path to `ahb_hreadyout`, as in release 1.1 (+4.1 ps to `ahb_hresp`
+  after the trials of run 027). The bus reset's paths start and end at
   ports whose budgets count from hclk's mean, so 10% of hclk's latency is
   their hold demand, and their setup leaves no room for delay cells; the AHB
   slave lies about 250 um from its pins (design review, finding C6), and a
-  fence near the pins was not tried. The ingress inputs trade setup at SS
-  against hold at FF at about 2.5 to 1 through delay cells, and flat timing's
-  mean sits after the top's at SS, because a tap's delay grows from FF to SS
-  more than the partitions' shortfall. The misses are listed here and in runs
-  028 and 029 and not in `signoff/pending`, since the release bars allow nothing
-  pending and sign-off's own limits are met.
-- Two clock budgets of the design plan are exceeded: the top registers'
-  skew at SS (1st to 99th percentile) is 37.1 ps against 35 ps, and at SS
-  the partitions' registers stand 16 to 33 ps after the top's in flat timing
-  against 20 ps (at FF within 4 ps).
-- The partition's setup target of +52 ps costs setup repair cells: 3,965
-  buffers added for setup and design in the partition against 2,288 in run
-  022, while its placed cell count fell from 28,537 to 24,797 with the hold
-  cells.
+  fence near the pins was not tried. The misses are listed here and in run
+  030 and not in `signoff/pending`, since sign-off's own limits are met.
+- A clock budget of the design plan is exceeded: at SS the partitions'
+  registers stand 8.9 to 21.5 ps after the top's in flat timing against
+  20 ps, two of the eight over it (at FF from 1.3 ps before to 8.6 ps after).
+  The top registers' skew at SS (1st to 99th percentile) is 20.8 ps, within
+  its 35 ps (37.1 ps in release 1.1).
+- The partition fills its frozen outline to 54.8% at the floorplan, above
+  the 52% at which the outline was made, since the walk records came after
+  the freeze; the block holds 207,422 logic cells against the plan's
+  estimate of about 191,000. The floorplan check holds the partition to
+  54.8% (`PART_FLOORPLAN_UTILIZATION`).
+- The partition's setup target of +52 ps costs setup repair cells: 4,456
+  buffers added for setup and design in the partition in run 030 (3,965 in
+  release 1.1, 2,288 in run 022).
 - DRC of the top outside the partitions is a make target of its own, run
-  on the release layout after the release run (run 029), not a step of
+  after the sign-off runs on their builds (runs 029 and 030), not a step of
   `make signoff`, which it would lengthen by about 90 minutes. It ran the
   metal and via rules only; every rule but latch-up was not run on the top.
-- The hand-off check of the timing views fails on release 1.1's layout by
-  0.8 ps, in run 028 and in the release run: the top's view and its
-  database differ by 3.8 ps at `scan_in[18]` at FF, against 3.0 ps
-  allowed. The port drives a 9.8 fF net to its first buffer; the view
-  carries that net as the pin's capacitance, the database as extracted RC,
-  so the view reads the port's stage about 4 ps later: setup 3.8 ps
-  pessimistic, hold 3.4 ps optimistic (66.1 ps of hold slack in the
-  database). A buffer at the pin would end the long net; the layout was not
-  changed for it, and the allowance stays (run 029, integration notes).
+- The hand-off check of the timing views fails: the top's view and its
+  database differ at FF by 3.8 ps at `scan_in[18]` on release 1.1's layout
+  (runs 028 and 029) and by 4.3 ps at `egr_credit[1]` on run 030's, against
+  3.0 ps allowed. Each port drives a long net to its first buffer (9.8 fF,
+  and 11.5 fF of wire over 65 um); the view carries that net as the pin's
+  capacitance, the database as extracted RC, so the view reads the port's
+  stage about 4 ps later, pessimistic in setup and optimistic in hold
+  (at `egr_credit[1]` 42.9 ps of hold slack in the database, 47.2 ps in the
+  view). A buffer at the pin would end the long net; the layout was not
+  changed for it, and the allowance stays (runs 029 and 030, integration
+  notes).
 - Mutants that no test catches (runs 012 and 017). In the default draws
   these are only terms of clock gates whose registers take no reset and are
   written before they are read. The seed draws also leave the partition's
@@ -233,27 +279,25 @@ Open, with the reason each stays:
   in control logic). A fault that delays the walk a node operation meets by
   one round also passes the banks run, since the bench cannot place a node
   operation in a chosen core cycle.
-- The twelve bench runs took 53 s at the partition's sign-off and 49 s
-  at the top's in run 029, above the 40 s that sign-off advises for gatesim
+- The twelve bench runs took 64 s at the partition's sign-off and 61 s
+  at the top's in run 030, above the 40 s that sign-off advises for gatesim
   and mutants. The banks run grew to about 19,000 core cycles with the
   checks of runs 012 and 017, and the checks of run 017 add about 3.5 s in
   all. Shorter banks runs missed faults and were not kept (run 012).
-- The top's global route ends over the router's adjusted capacity. On
-  release 1.1's layout (run 029) its log gives 10 gcell edges, each one
-  track over (5 on M2 and 5 on M4, horizontal), all in the spine between
-  x = 374 and 417 um, where the router reports free tracks on every one;
-  the detailed route ends with 0 violations. The edges carry the spine's
-  data and several core_clk and gated clock nets. Run 028's row in the run
-  index gave one track, a figure carried over from run 022's layout; it is
-  corrected there. On release 1.0's layout the edge lay where the spine
-  meets the east column (run 013). The edges were not analysed further, and
-  widening the spine was not tried.
+- The top's global route ends over the router's adjusted capacity. On run
+  030's layout its log gives 2 gcell edges, each one track over, with the
+  tightest area on the spine's south edge at (521.0, 136.8) um, where the
+  router reports free tracks; the detailed route ends with 0 violations.
+  On release 1.1's layout (run 029) there were 10 such edges in the spine
+  between x = 374 and 417 um, and on release 1.0's the edge lay where the
+  spine meets the east column (run 013). The edges were not analysed
+  further, and widening the spine was not tried.
 - The kit has one set of RC rules, so one SPEF serves every corner and the
   hand-off has no maximum or minimum RC view. The timing views lose the
   credit of a port's shared clock path and the partitions' own derate
   (run 015).
-- The walk record FIFO has 40 entries under a 6-bit read pointer. Pointer
-  values of 40 and above never occur, and synthesis and the equivalence
+- The walk record FIFO has 72 entries under a 7-bit read pointer. Pointer
+  values of 72 and above never occur, and synthesis and the equivalence
   reference treat a read there as undefined.
 - The router's crosstalk buffering is off at the top, since no limit asks
   for it, and crosstalk is not analysed.
@@ -309,7 +353,7 @@ inputs passed, its log goes to `build/signoff_logs/`, and the run ends with
 one line a level and fails when any step failed. `SIGNOFF_THREADS=N` sets
 sign-off's cores and `SIGNOFF_FLAGS` passes options such as `--release` or
 `--record` (the sign-off command takes them only in separate runs). It
-takes about two hours (111 minutes in run 029), most of it in the top's sign-off. `make
+takes about two hours (114 minutes in run 030), most of it in the top's sign-off. `make
 checks-selftest` shows each own check failing on its bad input under
 `tests/cases/`. `make check-drc-full-part` checks the whole routed partition
 with the flow's DRC deck in 20 um tiles, `CHECK_DRC_THREADS` at a time: its
