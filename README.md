@@ -27,8 +27,8 @@ Every figure comes from run 030, which rebuilt both levels after the walk
 record change and signed them off with recorded figures: `make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12` on a clean clone of commit
 8e50c8a with an empty `build/` ([runs/030-record.rst](runs/030-record.rst)).
-It wrote `runs/signoff.csv`. Later commits change only documents and
-`runs/`. Hold cells and clock figures come from `make clock-report` on the
+It wrote `runs/signoff.csv`. Later commits change only documents, `runs/`
+and the cycle model (`scripts/walk_rate.py`), which the build does not use. Hold cells and clock figures come from `make clock-report` on the
 same build. Bench figures come from the runs of the testbench named in the
 row, which that sign-off ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 
