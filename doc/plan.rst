@@ -210,7 +210,9 @@ contexts and 113 at 24, so the fence counts them in 7 bits.
 A walk of n copies holds its context for 4n cycles. At 0.9 copies per cycle,
 walks of n copies start every n / 0.9 cycles, so 3.6 contexts are in use on
 average, whatever the list length. Bank conflicts and lookup bubbles
-lengthen some walks, so 12 contexts would sustain the copy rate.
+lengthen some walks, so 12 contexts would sustain the copy rate for lists of
+one length. For any mix of 1- to 16-copy lists the rate is planned on the
+ring of 18 or more contexts (section Reorder ring and copy rate).
 
 The value was first set after the first synthesis of the partition at 12,
 16, 20 and 24 contexts, with the same settings (slow corner, RVT, LVT and
@@ -269,9 +271,9 @@ A walk of n copies reads its nodes over 4n cycles and holds its n slots
 until its copies leave. At 0.9 copies per cycle a new walk starts every
 n / 0.9 cycles, so 4n / (n / 0.9) = 3.6 walks are in flight whatever the
 list length. They hold up to 3.6n slots, which is 3.6 slots per copy of the
-list. A 64-slot ring therefore holds the rate for lists of up to 16 copies
-(3.6 x 16 = 57.6 slots), which is why the sustained workload uses lists of
-1 to 16 copies per partition with nodes spread over the banks.
+list. A 64-slot ring therefore holds the rate for lists of one length up to
+16 copies (3.6 x 16 = 57.6 slots), which is why the sustained workload uses
+lists of 1 to 16 copies per partition with nodes spread over the banks.
 
 Mixed lengths need more slots. The k-th copy of a 16-copy walk is read about
 5 + 4k cycles after dispatch, so the ring sends one copy a cycle through the
@@ -281,6 +283,11 @@ dispatch. About 50 copies of earlier walks must therefore be waiting when a
 slots, and up to 51 records, when one 16-copy list follows many 1-copy
 lists. The testbench's mix run sends one 16-copy list followed by 15, 30,
 40, 56 and 80 1-copy lists and reaches 1.000 copies per cycle for each.
+For any mix of 1- to 16-copy lists the ring therefore has 72 slots or more
+(18 or more contexts). With 64 slots (12 to 16 contexts) a longer form of
+the same run, with 20 to 120 1-copy lists, fell to between 0.915 and 0.953
+copies per cycle (run 031). That margin over 0.9 rests on bank timing, so a
+64-slot ring is not relied on for mixed lengths.
 
 Longer lists are limited by the ring. With R slots, R / n walks fit, and each
 delivers n copies in 4n cycles, so the rate falls to about R / (4n) copies

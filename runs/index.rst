@@ -317,3 +317,12 @@ each run that decided something is linked in the first column.
      - 2 edges of 1 track each at each level
      - 0 judged
      - 5,174 / 6,412
+   * - `031-ring-64 <031-ring-64.rst>`_
+     - both
+     - simulation at 12, 16, 17 and 18 contexts; lowest mixed-list rate 0.915 with a 64-slot ring
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
