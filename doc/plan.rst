@@ -284,10 +284,11 @@ slots, and up to 51 records, when one 16-copy list follows many 1-copy
 lists. The testbench's mix run sends one 16-copy list followed by 15, 30,
 40, 56 and 80 1-copy lists and reaches 1.000 copies per cycle for each.
 For any mix of 1- to 16-copy lists the ring therefore has 72 slots or more
-(18 or more contexts). With 64 slots (12 to 16 contexts) a longer form of
-the same run, with 20 to 120 1-copy lists, fell to between 0.915 and 0.953
-copies per cycle (run 031). That margin over 0.9 rests on bank timing, so a
-64-slot ring is not relied on for mixed lengths.
+(18 or more contexts). With 64 slots (12 to 16 contexts) one 16-copy list
+among 48 to 92 1-copy lists falls to as little as 0.864 copies per cycle in
+some bank layouts, so a 64-slot ring does not hold the rate for mixed
+lengths. With 72 slots the same lists gave 0.939 or more in every bank
+layout that was run (run 032).
 
 Longer lists are limited by the ring. With R slots, R / n walks fit, and each
 delivers n copies in 4n cycles, so the rate falls to about R / (4n) copies

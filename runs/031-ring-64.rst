@@ -90,3 +90,6 @@ A rate under 0.9 with 64 slots was not seen in these runs. The lowest
 figures are 0.915 and 0.916, and other node layouts, bank phases or
 descriptor timings may give less. No layout was run, since the delivered
 configuration is unchanged.
+
+Run 032 ran the partition alone with the 16-copy list in each of the four
+banks.

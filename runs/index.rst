@@ -326,3 +326,12 @@ each run that decided something is linked in the first column.
      - 
      - 
      - 
+   * - `032-ring-banks <032-ring-banks.rst>`_
+     - partition
+     - simulation of the partition alone with the 16-copy list in each bank; lowest mixed-list rate 0.864 with a 64-slot ring, 0.939 with 72
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
