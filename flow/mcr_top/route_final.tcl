@@ -1,3 +1,6 @@
+# the first cell of each input whose nearest cell lies far from the pin moves to the pin
+source [file join [file dirname [info script]] pin_buffers.tcl]
+
 # the repairs leave their cells on routes that were patched in a few passes, so the whole design is routed once
 # more, with twice the congestion passes of the first route
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt -congestion_iterations 100 -verbose

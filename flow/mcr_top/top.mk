@@ -154,7 +154,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(TOP_DIR)/tree.tcl $(TOP_DIR)/tre
 # tracks fails here. A looser limit is for trials only.
 TOP_OVERFLOW_LIMIT ?= 0
 mcr_top-route: $(TOP_BUILD)/routed.odb
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/route_setup.tcl $(TOP_DIR)/route_final.tcl $(PNR_ROUTE_SETTINGS) \
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_DIR)/route_setup.tcl $(TOP_DIR)/route_final.tcl \
+  $(TOP_DIR)/pin_buffers.tcl $(PNR_ROUTE_SETTINGS) \
   $(TOP_PROJECT)/scripts/check_global_route.sh
 	$(TOP_LATE_FLOW) clean_route
 	$(TOP_TIMED) top_grt $(TOP_LATE_FLOW) grt
