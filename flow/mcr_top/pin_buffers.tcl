@@ -1,12 +1,12 @@
 # The first cell of each data input at the input's pin.
 #
 # Placement puts an input's first cell (its port buffer, or a delay cell that hold repair hung on the port's
-# net) where its loads pull it, up to 80 um from the pin. The timing view that the hand-off writes carries such
-# a net as the pin's capacitance alone, while the database times the driver into the net's extracted RC, so
-# the two read the port's own stage apart (4.3 ps at FF on a net of 11.5 fF over 65 um). With the first cell at
-# the pin, the port's net is a few microns long, and the long wire lies inside the level, where both read it
-# alike. Moving the cell adds none, where a new buffer at the pin cost an ingress input 40 ps of setup at SS.
-# A port whose net has several loads gets a buffer at the pin instead.
+# net) where its loads pull it, which can be tens of microns from the pin. The timing view that the hand-off
+# writes carries the port's net as the pin's capacitance alone, while the database times the driver into the
+# net's extracted RC, so the two read a long net's stage apart. With the first cell at the pin, the port's net
+# is a few microns long, and the long wire lies inside the level, where both read it alike. Moving the cell
+# adds no cell delay, where a new buffer would add its own to the ingress inputs, whose budget leaves no room
+# in front of the capture flops. A port whose net has several loads gets a buffer at the pin instead.
 #
 # Runs after the last repair before the final global route, so that no later repair of the placed cells moves
 # the cell from its pin; detailed placement then gives it a legal site next to the pin.
