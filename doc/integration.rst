@@ -7,8 +7,8 @@ eight hardened instances of the partition ``mcr_part`` and 96
 pipeline. Ports, formats and registers are given in the interface
 specification, and the block's structure in the design plan.
 
-Figures below name the run that measured them. Runs 010, 022 and 028 are
-recorded under ``runs/``. Figures marked "build 47a3321" were measured on a
+Figures below name the run that measured them. Runs 010, 022, 028, 029 and
+033 are recorded under ``runs/``. Figures marked "build 47a3321" were measured on a
 clean build of commit 47a3321, which has the same RTL, constraints and flow
 as run 010. Run 028 signed off release 1.1's layout, whose clock tree,
 timing repair and scan chain order differ from run 022's; port positions and
@@ -80,13 +80,17 @@ better at SS than the top's own timing. The views are written with scan_en
 free, so they hold the arcs of both modes.
 
 A view carries a port's net as the pin's capacitance alone, while the
-database times the driving cell into the net's extracted RC. Where an input
-port drives a long net, the view therefore reads the port's own stage later.
-In release 1.1 (run 029) this is largest at the top's ``scan_in[18]``, which
-drives 9.8 fF to its first buffer: at FF the view reads setup 3.8 ps worse
-and hold 3.4 ps better than the database (hold slack 69.4 ps in the view,
-66.1 ps in the database). The hand-off check allows 3.0 ps and fails on
-that port.
+database times the driving cell into the net's extracted RC, so the two read
+the port's own stage apart where an input drives a long net. The top's flow
+therefore moves the first cell behind each data input to the input's pin
+wherever it lies more than 15 um away (design plan, section Floorplan). On
+run 033's layout, where 46 inputs' first cells were moved, the view and the
+database differ by at most 1.0 ps at any port (at ``egr_data[275]``, an
+output, in setup at SS), and the hand-off check, which allows 3.0 ps,
+passes. Release 1.1's layout predates the move: there ``scan_in[18]``
+drives 9.8 fF to its first buffer, the view reads setup 3.8 ps worse and
+hold 3.4 ps better than the database at FF, and the check fails on that port
+(run 029).
 
 Ports
 -----

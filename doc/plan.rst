@@ -690,6 +690,13 @@ largest logic (unicast queues, copy buffers and arbiters).
    * - partition ports
      - south edge of the partition, facing the spine
 
+The first cell behind each of the top's data inputs stands at the input's
+pin, so that no input drives a long net. The hand-off's timing views carry an
+input's net as the pin's capacitance, while the routed database times it as
+extracted RC, and the two read a long net's stage apart. After the repair at
+global route, the top's flow moves to its pin every such cell that lies more
+than 15 um away; placement alone leaves some up to 83 um away (run 033).
+
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40

@@ -335,3 +335,12 @@ each run that decided something is linked in the first column.
      - 
      - 
      - 
+   * - `033-pin-cells <033-pin-cells.rst>`_
+     - both
+     - the top's input cells moved to their pins; both levels signed off with recorded figures and the hand-off check passing, clean clone
+     - +112.1 / +61.2
+     - 0
+     - +16.1 / +10.6 (FF)
+     - 2 edges of 1 track each (partition), none (top)
+     - 0 judged
+     - 5,174 / 6,412

@@ -28,11 +28,11 @@ mcr_top,core_area_um2,191343
 mcr_top,die_area_um2,195387
 mcr_top,excepted_endpoints,1420
 mcr_top,exceptions,5
-mcr_top,hold_slack_ns,0.00912
+mcr_top,hold_slack_ns,0.010603
 mcr_top,max_delays_ns,11.111
 mcr_top,period_ns,1.111
-mcr_top,power_mw,194.753
-mcr_top,setup_slack_ns,0.063321
+mcr_top,power_mw,194.756
+mcr_top,setup_slack_ns,0.061214
 mcr_top,synth_cells,23898
 mcr_top,timed_endpoints,52456
-mcr_top,wire_length_um,618897
+mcr_top,wire_length_um,619239

@@ -14,7 +14,7 @@ hardened copies of one partition (`mcr_part`).
 
 ![placed top level](doc/images/mcr_top.png)
 
-The picture shows the routed top level of run 030 (`make mcr_top-final`,
+The picture shows the routed top level of run 033 (`make mcr_top-final`,
 drawn by `scripts/readme_picture.tcl`): two rows of four partitions around the spine,
 which carries the broadcast and the copy returns, ingress on the west edge,
 egress links on the east edge and the AHB port on the south edge, with the
@@ -23,21 +23,23 @@ egress logic at the east end.
 Targets and results
 -------------------
 
-Every figure comes from run 030, which rebuilt both levels after the walk
-record change and signed them off with recorded figures: `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12` on a clean clone of commit
-8e50c8a with an empty `build/` ([runs/030-record.rst](runs/030-record.rst)).
-It wrote `runs/signoff.csv`. Later commits change only documents, `runs/`
-and the cycle model (`scripts/walk_rate.py`), which the build does not use. Hold cells and clock figures come from `make clock-report` on the
-same build. Bench figures come from the runs of the testbench named in the
-row, which that sign-off ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
+Every figure comes from run 033, which rebuilt both levels with the top's
+input cells at their pins and signed them off with recorded figures: `make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12` on a clean clone of
+commit 65d2f6b with an empty `build/`, which ended with exit status 0
+([runs/033-pin-cells.rst](runs/033-pin-cells.rst)). It wrote
+`runs/signoff.csv`. The partition's figures equal run 030's. Later commits
+change only documents, `runs/` and the comment at the head of
+`flow/mcr_top/pin_buffers.tcl`. Hold cells and clock figures come from `make
+clock-report` on the same build. Bench figures come from the runs of the
+testbench named in the row, which that sign-off ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 
 | target | limit | partition (`mcr_part`) | top (`mcr_top`) |
 |---|---|---|---|
-| setup, core_clk, func, SS, 5% OCV | met; release 1.1: +45 ps at the top | +112.1 ps | +63.3 ps |
+| setup, core_clk, func, SS, 5% OCV | met; release 1.1: +45 ps at the top | +112.1 ps | +61.2 ps |
 | setup, shift mode (100 MHz), SS | met | +3.668 ns | +1.838 ns |
-| hold, SS and FF | met; release 1.1: +10 ps at each level | +42.8 ps SS, +16.1 ps FF | +41.8 ps SS, +9.1 ps FF (missed by 0.9 ps) |
-| flat timing, both levels | met; release 1.1: +40 ps setup, +5 ps hold | | setup +50.8 ps SS, hold +4.985 ps FF (missed by 0.015 ps), in both modes |
+| hold, SS and FF | met; release 1.1: +10 ps at each level | +42.8 ps SS, +16.1 ps FF | +44.3 ps SS, +10.6 ps FF |
+| flat timing, both levels | met; release 1.1: +40 ps setup, +5 ps hold | | setup +46.7 ps SS, hold +5.145 ps FF, in both modes |
 | cells added for hold, all stages | release 1.1: half of 5,194 (partition), 3,000 (top) | 784 | 1,095 |
 | SLVT share of cells | at most 35% | 8.8% of 28,877 placed cells | 0% of 32,009 |
 | static IR drop | 0.8% partition, 2.2% top | 0.21% | 1.98% |
@@ -56,8 +58,8 @@ row, which that sign-off ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 
 All timing is with extracted parasitics and propagated clocks on the routed
 databases. The macro has a typical-only view, so its timing and power, and
-the IR figures, are estimates. Two targets of release 1.1 are missed on this
-layout and listed under Open: the top's hold at FF and hold in flat timing.
+the IR figures, are estimates. Every target of release 1.1 is met on this
+layout, flat hold at FF by 0.145 ps.
 
 Walk records
 ------------
@@ -70,8 +72,9 @@ the long one took every record and stopped dispatch (design plan, section
 Walk contexts). The change adds 1,976 synthesized cells to each partition,
 which now fills its frozen outline to 54.8% at the floorplan. Both levels
 were laid out again and signed off with recorded figures (run 030). This is
-the last change under `rtl/`. No release run has been made of it, and the
-hand-off and the integration notes describe release 1.1.
+the last change under `rtl/`. No release run has been made of it or of run
+033's layout, and the port tables of the integration notes describe release
+1.1.
 
 | figure | partition, release 1.1 | partition, run 030 | top, release 1.1 | top, run 030 |
 |---|---|---|---|---|
@@ -85,6 +88,35 @@ hand-off and the integration notes describe release 1.1.
 | setup at SS / hold at FF, sign-off | +84.3 / +17.8 ps | +112.1 / +16.1 ps | +57.5 / +19.8 ps | +63.3 / +9.1 ps |
 | flat setup at SS / hold at FF | | | +37.6 / +4.1 ps | +50.8 / +4.985 ps |
 | core_clk skew of the top's registers at SS, 1st to 99th percentile | | | 37.1 ps | 20.8 ps |
+
+Input pins
+----------
+
+The first cell behind each of the top's data inputs, a port buffer or a
+hold delay cell on the port's net, stands at the input's pin. After the
+repair at global route, the top's flow moves to its pin every such cell
+that lies more than 15 um away (`flow/mcr_top/pin_buffers.tcl`; design
+plan, section Floorplan): 46 cells in run 033, from 18.5 to 82.7 um away.
+The hand-off's timing view carries an input's net as the pin's capacitance
+and the database as extracted RC, so that with short nets the two agree:
+the hand-off check finds every port within 1.0 ps, against 3.0 ps allowed.
+The move adds no cell. A moved hold delay cell drives the long wire itself,
+which costs its port setup at SS: in the top's own timing `egr_credit[0]`
+has 120.9 ps (47.0 ps less than unmoved) and `ing_desc[25]` 62.2 ps (43.2
+ps less). A new buffer at each pin instead would cost the ingress valid
+input 42 ps and leave flat setup at +43.0 ps (run 033). The top without
+the move (run 030) and with it (run 033):
+
+| figure | top, run 030 | top, run 033 |
+|---|---|---|
+| hand-off check, largest difference between view and database | 4.282 ps at `egr_credit[1]`, FAIL | 1.006 ps at `egr_data[275]`, PASS |
+| `make signoff` exit status | 2 | 0 |
+| setup at SS / hold at FF, sign-off | +63.3 / +9.1 ps | +61.2 / +10.6 ps |
+| flat setup at SS / hold at FF | +50.8 / +4.985 ps | +46.7 / +5.145 ps |
+| final global route, tracks over the adjusted capacity | 2 | 0 |
+| power | 194.75 mW | 194.76 mW |
+| wire length | 618,897 um | 619,239 um |
+| core_clk skew of the top's registers at SS, 1st to 99th percentile | 20.8 ps | 22.3 ps |
 
 Release 1.1
 -----------
@@ -142,6 +174,17 @@ Status
 
 Closed:
 
+- `make signoff` on a clean clone ends with exit status 0: both levels
+  SIGNOFF PASS with recorded figures, flat timing, every own check, the
+  partition's whole-die DRC, the hand-off views and their check all passing
+  (run 033, commit 65d2f6b, 51 minutes). Every input's first cell stands at
+  its pin, so that every port of the timing views lies within 1.0 ps of the
+  database, against 3.0 ps allowed.
+- Every target of release 1.1 is met on run 033's layout: the top's hold at
+  FF is +10.6 ps in sign-off (target +10; +9.1 ps on run 030's layout) and
+  flat hold at FF +5.145 ps (target +5; +4.985 ps), on `hresetn` to
+  `ahb_hreadyout`, whose hold demand follows hclk's latency (design review,
+  finding C6).
 - The copy rate with mixed list lengths holds when many short lists follow
   a long one: with a walk record for each ring slot the `mix` run gives
   1.000 copies per cycle at both levels for one 16-copy list followed by
@@ -157,12 +200,13 @@ Closed:
   38d847f) was the last such run before.
 - Hold is met at its cause. Chain neighbours share a clock leaf, the margins
   follow the measured gaps, and the delay cells are free wherever hold is
-  repaired: the top adds 1,095 hold cells in all stages in run 030 (1,636 in
+  repaired: the top adds 1,095 hold cells in all stages in run 033 (1,636 in
   release 1.1, 15,556 in run 022, target at most 3,000) and the partition 784
   (827 and 5,194, target at most 2,597).
-- The top's setup at SS is +63.3 ps in sign-off in run 030 (+57.5 ps in
-  release 1.1, +26.4 ps in run 022, target +45 ps), and flat setup at SS
-  +50.8 ps (+37.6 ps in release 1.1, target +40 ps).
+- The top's setup at SS is +61.2 ps in sign-off in run 033 (+63.3 ps in
+  run 030, +57.5 ps in release 1.1, +26.4 ps in run 022, target +45 ps), and
+  flat setup at SS +46.7 ps (+50.8 ps in run 030, +37.6 ps in release 1.1,
+  target +40 ps).
 - The routed repair's cell list is decided: the hold delay cells are free at
   every stage that repairs hold and barred at placement, with the reason in
   the flow's settings (`flow/common/cells.mk`) and the design plan.
@@ -178,12 +222,14 @@ Closed:
   over an interior, and on a layout without the partition (run 026). On
   release 1.1's top it found 0 judged markers in 322 full tiles and 190
   interior tiles (463,643 stock markers), in 87 minutes at 14 processes
-  (run 029), and on run 030's top 0 judged markers in the same tiles
-  (470,112 stock markers), in 83 minutes at 13 processes.
+  (run 029), on run 030's top 0 judged markers in the same tiles
+  (470,112 stock markers), in 83 minutes at 13 processes, and on run 033's
+  top 0 judged markers (468,397 stock markers), in 40 minutes at 14
+  processes.
 - Whole-die DRC of the partition: `scripts/drc_full.py` runs the flow's deck
   over every window of the die in 20 um tiles as processes side by side, and
   fails on every marker outside the stock rule classes. `make signoff` runs
-  its metal and via rules (0 judged markers on run 030's layout), and every rule but
+  its metal and via rules (0 judged markers on run 033's layout), and every rule but
   latch-up ran over run 022's partition with 0 judged markers (run 021).
   It fails on its bad input, two M2 wires across a tile edge.
 - Mutant survivors of the seed draws have tests where a port can show the
@@ -209,8 +255,9 @@ Closed:
   a node operation waits, waiting walks are served round robin by context,
   and a walk waits at most 17 cycles. The `banks` run checks the copy rate
   and the gap between a walk's copies through the ports (run 012).
-- The hand-off views and their check (run 015), and the integration notes
-  with ports by edge, supplies, clocks, scan, memory map and views.
+- The hand-off views and their check (runs 015 and 033), and the
+  integration notes with ports by edge, supplies, clocks, scan, memory map
+  and views.
 - The top's 570 supply points are generated by `scripts/bump_points.py` from
   the bump array, checked in CI against it and against the M9 straps.
   `.ci/run` installs the Debian packages that CI needs.
@@ -227,47 +274,32 @@ Closed:
 
 Open, with the reason each stays:
 
-- Two targets of release 1.1 are missed on run 030's layout. The top's hold
-  at FF reads +9.1 ps in sign-off (target +10) on a register-to-register
-  path in the unicast queue (`u_unicast.middle_copy[60]` to
-  `u_unicast.copy[60]`), where the routed repair added no hold cells; the
-  path was not analysed further. Flat timing reads hold at FF +4.985 ps
-  (target +5, printed as +5.0 by its verdict) on the bus reset's port to
-  port path to `ahb_hreadyout`, as in release 1.1 (+4.1 ps to `ahb_hresp`
-  after the trials of run 027). The bus reset's paths start and end at
-  ports whose budgets count from hclk's mean, so 10% of hclk's latency is
-  their hold demand, and their setup leaves no room for delay cells; the AHB
-  slave lies about 250 um from its pins (design review, finding C6), and a
-  fence near the pins was not tried. The misses are listed here and in run
-  030 and not in `signoff/pending`, since sign-off's own limits are met.
+- Flat hold at FF is met by 0.145 ps on run 033's layout (+5.145 ps
+  against the release's +5 ps), on the bus reset's port to port path from
+  `hresetn` to `ahb_hreadyout`, and was missed by 0.015 ps on run 030's.
+  The bus reset's paths start and end at ports whose budgets count from
+  hclk's mean, so 10% of hclk's latency is their hold demand, and their
+  setup leaves no room for delay cells; the AHB slave lies about 250 um from
+  its pins (design review, finding C6), and a fence near the pins was not
+  tried. Any layout change that lengthens hclk's tree can miss it again.
 - A clock budget of the design plan is exceeded: at SS the partitions'
-  registers stand 8.9 to 21.5 ps after the top's in flat timing against
-  20 ps, two of the eight over it (at FF from 1.3 ps before to 8.6 ps after).
-  The top registers' skew at SS (1st to 99th percentile) is 20.8 ps, within
-  its 35 ps (37.1 ps in release 1.1).
+  registers stand 9.0 to 20.2 ps after the top's in flat timing against
+  20 ps, `u_part0` over it and `u_part4` at 20.0 ps (at FF from 1.6 ps
+  before to 7.8 ps after; run 033, 8.9 to 21.5 ps and two over it in run
+  030). The top registers' skew at SS (1st to 99th percentile) is 22.3 ps,
+  within its 35 ps (20.8 ps in run 030, 37.1 ps in release 1.1).
 - The partition fills its frozen outline to 54.8% at the floorplan, above
   the 52% at which the outline was made, since the walk records came after
   the freeze; the block holds 207,422 logic cells against the plan's
   estimate of about 191,000. The floorplan check holds the partition to
   54.8% (`PART_FLOORPLAN_UTILIZATION`).
 - The partition's setup target of +52 ps costs setup repair cells: 4,456
-  buffers added for setup and design in the partition in run 030 (3,965 in
+  buffers added for setup and design in the partition in runs 030 and 033 (3,965 in
   release 1.1, 2,288 in run 022).
 - DRC of the top outside the partitions is a make target of its own, run
-  after the sign-off runs on their builds (runs 029 and 030), not a step of
+  after the sign-off runs on their builds (runs 029, 030 and 033), not a step of
   `make signoff`, which it would lengthen by about 90 minutes. It ran the
   metal and via rules only; every rule but latch-up was not run on the top.
-- The hand-off check of the timing views fails: the top's view and its
-  database differ at FF by 3.8 ps at `scan_in[18]` on release 1.1's layout
-  (runs 028 and 029) and by 4.3 ps at `egr_credit[1]` on run 030's, against
-  3.0 ps allowed. Each port drives a long net to its first buffer (9.8 fF,
-  and 11.5 fF of wire over 65 um); the view carries that net as the pin's
-  capacitance, the database as extracted RC, so the view reads the port's
-  stage about 4 ps later, pessimistic in setup and optimistic in hold
-  (at `egr_credit[1]` 42.9 ps of hold slack in the database, 47.2 ps in the
-  view). A buffer at the pin would end the long net; the layout was not
-  changed for it, and the allowance stays (runs 029 and 030, integration
-  notes).
 - Mutants that no test catches (runs 012 and 017). In the default draws
   these are only terms of clock gates whose registers take no reset and are
   written before they are read. The seed draws also leave the partition's
@@ -279,15 +311,17 @@ Open, with the reason each stays:
   in control logic). A fault that delays the walk a node operation meets by
   one round also passes the banks run, since the bench cannot place a node
   operation in a chosen core cycle.
-- The twelve bench runs took 64 s at the partition's sign-off and 61 s
-  at the top's in run 030, above the 40 s that sign-off advises for gatesim
-  and mutants. The banks run grew to about 19,000 core cycles with the
+- The twelve bench runs took 29 s at the partition's sign-off and 36 s
+  at the top's in run 033, but 64 s and 61 s in run 030 with the same
+  bench, above the 40 s that sign-off advises for gatesim and mutants; the
+  machine's speed decides which side of it they fall. The banks run grew to about 19,000 core cycles with the
   checks of runs 012 and 017, and the checks of run 017 add about 3.5 s in
   all. Shorter banks runs missed faults and were not kept (run 012).
-- The top's global route ends over the router's adjusted capacity. On run
-  030's layout its log gives 2 gcell edges, each one track over, with the
-  tightest area on the spine's south edge at (521.0, 136.8) um, where the
-  router reports free tracks; the detailed route ends with 0 violations.
+- The top's spine lies at the router's adjusted capacity. On run 033's
+  layout the final global route ends with no edge over it; on run 030's it
+  ended with 2 gcell edges, each one track over, with the tightest area on
+  the spine's south edge at (521.0, 136.8) um, where the router reports free
+  tracks, and the detailed route ended with 0 violations.
   On release 1.1's layout (run 029) there were 10 such edges in the spine
   between x = 374 and 417 um, and on release 1.0's the edge lay where the
   spine meets the east column (run 013). The edges were not analysed
@@ -353,7 +387,8 @@ inputs passed, its log goes to `build/signoff_logs/`, and the run ends with
 one line a level and fails when any step failed. `SIGNOFF_THREADS=N` sets
 sign-off's cores and `SIGNOFF_FLAGS` passes options such as `--release` or
 `--record` (the sign-off command takes them only in separate runs). It
-takes about two hours (114 minutes in run 030), most of it in the top's sign-off. `make
+took 51 minutes in run 033 and 114 minutes in run 030, most of it in the
+top's sign-off. `make
 checks-selftest` shows each own check failing on its bad input under
 `tests/cases/`. `make check-drc-full-part` checks the whole routed partition
 with the flow's DRC deck in 20 um tiles, `CHECK_DRC_THREADS` at a time: its
