@@ -1,14 +1,16 @@
 First cells at the input pins, both levels signed off with recorded figures
 ===========================================================================
 
-``make signoff`` on a clean clone of commit ce824a5 ended with exit status 2,
-because the hand-off check of the timing views failed on one port of the top
+``make signoff`` on a clean clone of commit ce824a5 ends with exit status 2,
+because the hand-off check of the timing views fails on one port of the top
 (run 030's layout)::
 
   largest difference at a port between the view and the database without credit and with a uniform derate: 4.282 ps (mcr_top_func_ff egr_credit[1] hold)
   timing views: 0 ports timed on one side only, largest difference 4.282 ps against 3.0 ps allowed
 
-A build of ce824a5 on this machine reproduced the figure exactly.
+Both levels laid out from ce824a5 on this machine, and ``make handoff
+handoff-check`` on them, gave the same figure; the whole ``make signoff``
+was not run on ce824a5 here.
 
 Cause
 -----
@@ -70,17 +72,22 @@ timing:
      - +55.7 / +8.2
      - +61.2 / +10.6
 
-The first trial left out only the clock ports named as such on their pins'
-cells, which after the tree they are not, and put a buffer in front of
-``hclk``'s tree; that trial is not in the table. A new buffer at the pin adds its own delay, 42 ps at SS on ``ing_valid``,
+A first version of the script took a port for a clock port when one of its
+loads had a clock pin. After the tree, a clock port drives a clock buffer,
+whose input is no clock pin, so that version also put a buffer in front of
+``hclk``'s tree (13 ps later at its registers at FF); it is not in the table.
+
+A new buffer at the pin adds its own delay, 42 ps at SS on ``ing_valid``,
 whose ingress budget leaves no room for logic in front of the capture flop.
 Moving the existing cell adds no cell, but the moved cell then drives the
-long wire. Where that cell is a hold delay cell, the port's path grows: in
-the top's own timing at SS, ``egr_credit[0]`` lost 47.0 ps of setup (167.9
-to 120.9 ps) and ``ing_desc[25]``, whose delay cell now drives 39 um, 43.2
-ps (105.4 to 62.2 ps), with hold at FF 17.7 and 14.6 ps better; the ports
-with a buffer first changed by a few ps. The worst input setup at SS stays
-the ``hresetn`` path, +50.4 ps, and the flow keeps the move.
+long wire. Where that cell is a hold delay cell (7 of the 46 ports), the
+port's path grows: in the top's own timing at SS, ``egr_credit[0]`` lost
+47.0 ps of setup (167.9 to 120.9 ps), ``ing_desc[25]``, whose delay cell
+now drives 39 um, 43.2 ps (105.4 to 62.2 ps), and ``ing_valid`` 23.2 ps;
+hold at FF is 17.7 and 14.6 ps better at the first two. At the 39 ports with
+a buffer first, setup at SS changed by -11.2 to +42.2 ps, with the rest of
+the route. The worst input setup at SS stays the ``hresetn`` path, +50.4
+ps, and the flow keeps the move.
 
 Run
 ---
@@ -182,11 +189,37 @@ the sign-off run, from 15:40 to 16:20 UTC (31,215 processor-seconds)::
 
   drc top area around 8 x mcr_part final.gds (metal rules, 322 full tiles, 190 M6 and up): 0 judged markers in 0 rules, 468397 stock markers, 492678 markers in the margins left to their own tiles
 
+Without --record
+----------------
+
+``make signoff``, with no options and so with sign-off's default of 6
+threads, then ran on a clean clone of commit 8da58d2, which adds this record,
+``runs/signoff.csv`` from the run above and documents, with ``build/`` a link
+to an empty folder and an empty ``HOME``, from 16:21 to 17:54 UTC (1 h 33
+min, 13.9 GB peak memory). It ended with exit status 0::
+
+  PASS part_layout (91 s)
+  PASS part_signoff (989 s)
+  PASS part_checks (6 s)
+  PASS part_drc_full (720 s)
+  PASS top_layout (133 s)
+  PASS top_signoff (3546 s)
+  PASS top_flat (32 s)
+  PASS top_checks (13 s)
+  PASS handoff (25 s)
+  PASS handoff_check (23 s)
+
+  mcr_part: SIGNOFF PASS mcr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; flat timing: the hierarchy is timed flat at mcr_top; own checks PASS; whole-die DRC PASS
+  mcr_top: SIGNOFF PASS mcr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults; flat timing FLAT PASS: func SS setup +46.7, func SS hold +15.3, func FF setup +109.7, func FF hold +5.1, shift SS setup +1800.4, shift SS hold +15.3, shift FF setup +1859.7, shift FF hold +5.1 ps; own checks PASS
+  hand-off: views PASS; check PASS
+
+The record check passed at both levels against the figures above, and the
+hand-off check gave the same largest difference, 1.006 ps at
+``egr_data[275]``.
+
 Not run
 -------
 
 ``--release`` was not run on this layout, and no release was cut from it.
-``make signoff`` without ``--record`` was not run on this commit; the
-record check it adds compares these figures with ``runs/signoff.csv``,
-which this run wrote. The port clock and slack tables of the integration
+The port clock and slack tables of the integration
 notes were not measured again, and describe release 1.1's layout.

@@ -30,7 +30,9 @@ commit 65d2f6b with an empty `build/`, which ended with exit status 0
 ([runs/033-pin-cells.rst](runs/033-pin-cells.rst)). It wrote
 `runs/signoff.csv`. The partition's figures equal run 030's. Later commits
 change only documents, `runs/` and the comment at the head of
-`flow/mcr_top/pin_buffers.tcl`. Hold cells and clock figures come from `make
+`flow/mcr_top/pin_buffers.tcl`. `make signoff` with no options then ran on
+a clean clone of commit 8da58d2 and ended with exit status 0, with the same
+figures and the record check passing at both levels. Hold cells and clock figures come from `make
 clock-report` on the same build. Bench figures come from the runs of the
 testbench named in the row, which that sign-off ran. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 
@@ -177,7 +179,8 @@ Closed:
 - `make signoff` on a clean clone ends with exit status 0: both levels
   SIGNOFF PASS with recorded figures, flat timing, every own check, the
   partition's whole-die DRC, the hand-off views and their check all passing
-  (run 033, commit 65d2f6b, 51 minutes). Every input's first cell stands at
+  (run 033: with `--record` on commit 65d2f6b in 51 minutes, and with no
+  options on commit 8da58d2 in 93 minutes). Every input's first cell stands at
   its pin, so that every port of the timing views lies within 1.0 ps of the
   database, against 3.0 ps allowed.
 - Every target of release 1.1 is met on run 033's layout: the top's hold at
@@ -387,8 +390,8 @@ inputs passed, its log goes to `build/signoff_logs/`, and the run ends with
 one line a level and fails when any step failed. `SIGNOFF_THREADS=N` sets
 sign-off's cores and `SIGNOFF_FLAGS` passes options such as `--release` or
 `--record` (the sign-off command takes them only in separate runs). It
-took 51 minutes in run 033 and 114 minutes in run 030, most of it in the
-top's sign-off. `make
+took 51 minutes in run 033 with `SIGNOFF_THREADS=12`, 93 minutes with the
+default of 6, and 114 minutes in run 030, most of it in the top's sign-off. `make
 checks-selftest` shows each own check failing on its bad input under
 `tests/cases/`. `make check-drc-full-part` checks the whole routed partition
 with the flow's DRC deck in 20 um tiles, `CHECK_DRC_THREADS` at a time: its
